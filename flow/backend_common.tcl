@@ -371,3 +371,51 @@ proc balance_round {sinks targets tolerance prefix} {
     return $changes
 }
 set balance_count 0
+
+# DETOURS
+# The global router clears its overflow by detouring nets round a crowded region, and reports no overflow for
+# them. Nets routed longer than twice their pins' half perimeter plus 500 um are listed from its own lengths.
+proc detoured_nets {file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    report_wire_length -net [get_nets *] -global_route -file $file.lengths
+    set lengths [dict create]
+    set in [open $file.lengths]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^grt:\s+(\S+)\s+([0-9.]+)\s} $line -> name length]} { dict set lengths $name $length }
+    }
+    close $in
+    file delete $file.lengths
+    if {[dict size $lengths] == 0} { error "no net lengths in the global router's report" }
+
+    set rows {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $lengths $name]} { continue }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { continue }
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs] < 2} { continue }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set length [dict get $lengths $name]
+        if {$length > 2 * $span + 500} { lappend rows [list $name $length $span] }
+    }
+    set out [open $file w]
+    puts $out [format "%-50s %10s %10s" net "route (um)" "span (um)"]
+    foreach row [lsort -real -decreasing -index 1 $rows] {
+        puts $out [format "%-50s %10.1f %10.1f" {*}$row]
+    }
+    close $out
+    return [llength $rows]
+}

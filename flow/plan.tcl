@@ -31,7 +31,10 @@ set m5_strap_pitch 180.0
 set m5_first_vdd 45.0                  ;# centre above the die's lower edge
 
 # PLACEMENT
-set place_density 0.55
+# The cells take about 15% of the room between the macros. At a target density of 0.55 they sat in clumps west of
+# and above the descriptor macro, where met1 and met3 were full, and the global router cleared its overflow by
+# detouring 70 nets round that macro, up to 4.5 mm for a 0.55 mm span (run route 6).
+set place_density 0.40
 set max_fanout 20
 
 # REPAIR MARGINS

@@ -105,6 +105,7 @@ if {$worst < $read_margin} {
 repair_antennas_serial sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 connect_supplies
+puts "route: [detoured_nets $reports.detours.rpt] nets routed longer than twice their span and 500 um"
 
 estimate_parasitics -global_routing
 report_to $reports.global.rpt {
