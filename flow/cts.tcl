@@ -17,8 +17,9 @@ set drive_master sky130_fd_sc_hd__clkbuf_16
 set read_root_master sky130_fd_sc_hd__clkbuf_16
 set root_master sky130_fd_sc_hd__clkbuf_16
 set tree_masters {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set read_delays {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
-    sky130_fd_sc_hd__dlymetal6s6s_1}
+# Read clock delay cells in the order of their falling delay at ff, where the latch margin is smallest.
+set read_delays {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlymetal6s6s_1
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__dlygate4sd3_1}
 set read_margin 0.15                   ;# ns, read latch closing ahead of clk1 at each corner, derated
 set balance_tolerance 0.08             ;# ns at ss
 

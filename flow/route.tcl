@@ -78,8 +78,8 @@ clock_spread
 # READ LATCH MARGIN
 # The read clock delay cells grow if the routed tree took the margin.
 set read_margin 0.10                   ;# ns
-set read_delays {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
-    sky130_fd_sc_hd__dlymetal6s6s_1}
+set read_delays {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlymetal6s6s_1
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__dlygate4sd3_1}
 set read_delay_cells {}
 foreach inst [$block getInsts] {
     if {[string match read_clock_delay_* [$inst getName]]} { lappend read_delay_cells $inst }
