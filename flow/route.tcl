@@ -62,11 +62,17 @@ proc legalize_and_route {} {
     estimate_parasitics -global_routing
 }
 # Slew and capacitance are repaired on placement estimates. On the routed ones every repeater routed its net
-# again, and repair_design had not left its first batch of nets after 8 minutes, twice (run route 4).
+# again, and repair_design had not left its first batch of nets after 8 minutes, twice (run route 4). The
+# incremental route starts ahead of this repair, so that the router learns the repeaters' new nets. Started
+# after it, the router crashed in detailed placement on a new repeater's net (signal 11 in addDirtyNet, run
+# route 6).
 set_dont_use {sky130_fd_sc_hd__clkdlybuf4* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 estimate_parasitics -placement
+global_route -start_incremental -resistance_aware
 repair_design
-legalize_and_route
+detailed_placement
+global_route -end_incremental -resistance_aware
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 repair_timing -hold -hold_margin $repair_hold_margin -allow_setup_violations
