@@ -302,9 +302,11 @@ while {[check_antennas -report_file $reports.antenna_round.rpt] > 0 && $round < 
         set before_buffers [snapshot]
         global_route -start_incremental -resistance_aware
         foreach gate $gates {
+            # The report gives the database's name, with bus brackets escaped. get_pins took that name for a
+            # pattern and matched nothing on a clock gate copy's SCE pin (run route 7), so the pin is found by name.
             set iterm [$block findITerm $gate]
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $gate]]
-            if {$iterm eq "NULL" || [llength $pin] != 1} {
+            set pin [sta::find_pin $gate]
+            if {$iterm eq "NULL" || $pin eq "NULL"} {
                 puts "eco: antenna gate $gate not found, left to the diodes"
                 continue
             }
