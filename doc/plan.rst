@@ -366,6 +366,14 @@ the same strap is 8.8 ohm, and the drop of those two macros falls to about 14 mV
 rail, counted with 8 mW for each SRAM macro (72 mW in all). The IR analysis feeds each strap only at its west and east
 ends.
 
+Placement
+~~~~~~~~~
+
+The standard cells with their taps cover about 15% of the core between the macros and the keep-out. Global
+placement runs at a target density of 0.40. At 0.55 the cells packed west of and above the descriptor macro, met1
+and met3 filled there, and the global router detoured 70 nets round the macro, the worst by 4.5 mm for a span of
+0.55 mm. At 0.30 the cells spread into the channels round the macros and the global route overflowed (run route 6).
+
 Timing budgets
 --------------
 
