@@ -187,6 +187,26 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (KLayout deck)
      - 47.0% of the core less the keep-out
      - route_fifth.rst
+   * - route 6
+     - c8ed04b, 8ed1000
+     - global routing from route 5's clock tree database, then clean clones at densities 0.40 and 0.30
+     - -0.45 (0.40, before the route stage's repair)
+     - -3.45
+     - +0.16
+     - 0 (0.55 and 0.40), 21 (0.30)
+     - -
+     - -
+     - route_sixth.rst
+   * - route 7
+     - f7ba90f
+     - ``make signoff`` (build A from the clock tree on, build B from a clean clone)
+     - met (read latches at 0.000)
+     - 0
+     - +0.099
+     - 0
+     - 0 (router)
+     - 45% (report_design_area)
+     - route_seventh.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven
