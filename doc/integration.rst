@@ -6,10 +6,9 @@ with nine SRAM macros inside, handed to chip integration as release 1.0. These n
 to place, connect, time and verify both instances from the views alone. What the block does at its ports and
 registers is specified in the Santol-TXP interface.
 
-Every figure measured on the layout comes from run route 5, commit feb428e built by ``make signoff`` from a clean
-clone with its ECO stage run again at commit c8ed04b. That layout is not signed off: the README lists what sign-off
-found open on it. Figures that rest on the SRAM macros' typical view or on the specification's count of 8 mW a macro
-are marked as estimates.
+Every figure measured on the layout comes from run route 7, commit f7ba90f built by ``make signoff``. That layout
+is not signed off: the README lists what sign-off found open on it. Figures that rest on the SRAM macros' typical
+view or on the specification's count of 8 mW a macro are marked as estimates.
 
 Views
 -----
@@ -197,8 +196,8 @@ run below. It is an estimate, because that power counts 8 mW for each SRAM.
      - 14.2 mV (0.79%)
      - 39.8 mV (2.21%)
    * - VSS
-     - 13.9 mV (0.77%)
-     - 40.1 mV (2.23%)
+     - 14.0 mV (0.78%)
+     - 40.0 mV (2.22%)
 
 The specification's limit of 3% per rail (54 mV at 1.80 V) counts from the chip's supply to the farthest cell, and
 the drop of the chip grid to the feed points adds to the block's own drop. The chip grid must therefore hold every
@@ -217,11 +216,11 @@ parasitics.
    * - part
      - power per block
    * - total
-     - 156.7 mW, an estimate
+     - 158.4 mW, an estimate
    * - SRAM macros
      - 106.5 mW, an estimate that rests on the macros' Liberty and the specification's 8 mW a macro
    * - clock tree
-     - 20.3 mW
+     - 22.1 mW
    * - leakage
      - 0.13 mW
 
@@ -248,20 +247,20 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 4.518
-     - 4.865
-     - 5.433
-     - 0.915
+     - 4.513
+     - 5.070
+     - 5.375
+     - 0.862
    * - tt, 25 C, 1.80 V
-     - 2.541
-     - 2.720
-     - 3.039
-     - 0.497
+     - 2.557
+     - 2.838
+     - 3.084
+     - 0.527
    * - ff, -40 C, 1.95 V
-     - 1.670
-     - 1.784
-     - 1.995
-     - 0.325
+     - 1.689
+     - 1.866
+     - 2.040
+     - 0.351
 
 .. list-table:: ``apb_clk`` at the registers, ns
    :header-rows: 1
@@ -272,24 +271,24 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 1.447
-     - 1.514
-     - 1.712
-     - 0.265
+     - 1.690
+     - 1.800
+     - 1.919
+     - 0.229
    * - tt, 25 C, 1.80 V
-     - 0.824
-     - 0.850
-     - 0.967
-     - 0.143
+     - 0.953
+     - 1.000
+     - 1.074
+     - 0.122
    * - ff, -40 C, 1.95 V
-     - 0.554
-     - 0.569
-     - 0.648
-     - 0.094
+     - 0.638
+     - 0.664
+     - 0.718
+     - 0.080
 
 The same report lists the SRAM clock pins separately. They are internal to the block and the chip needs nothing
-from them. The registers on port paths lie within 0.25 ns of the mean at every corner, which the
-block has already absorbed in its port timing.
+from them. The registers on port paths lie within 0.37 ns of the mean at ss, 0.20 ns at tt and 0.13 ns at ff
+(sign-off's clocks check), which the block has already absorbed in its port timing.
 
 The port budgets below count from the mean arrival, not from the clock pin. The chip tree must therefore treat each
 block clock pin as a sink that already carries the block's mean insertion delay, and deliver the clock to that pin

@@ -1,11 +1,10 @@
 Santol-TXP release 1.0
 ======================
 
-Release 1.0 is the routed sky130 block of run route 5, built by ``make signoff`` from a clean clone of commit
-feb428e with its ECO stage run again at commit c8ed04b on the routed database, with its views for chip integration
-and the IHP reference netlist. It is not signed off. The sign-off's checks, run on this layout in parts, found the
-slew and capacitance limits broken on a few nets (see Known limits), and no whole run and no release run of the
-sign-off was made on it.
+Release 1.0 is the routed sky130 block of run route 7, built by ``make signoff`` at commit f7ba90f, with its views
+for chip integration and the IHP reference netlist. It is not signed off. That run gave SIGNOFF FAIL on two
+checks, electrical and antenna, and left the record open (see Known limits). The release run of the sign-off
+(``--release``) was not made, since nothing may be open for it.
 
 Contents
 --------
@@ -54,21 +53,21 @@ Rebuilding
     make signoff       # the same, then sign-off at both levels and the own checks
     make clock-latency # insertion delay and skew at ss, tt and ff on the final layout
 
-The stages after placement run at a fixed 6 threads. From commit e2b191e on, two runs of the clock tree stage give
-byte-identical databases, and global routing from one database repeats (runs/repeat_first.rst). A whole second
-build has not been compared, and route 5 was built before that fix, so a rebuild gives an equivalent layout, not
-the same one.
+The stages up to placement run at 8 threads and the later ones at a fixed 6. Two builds of commit f7ba90f gave
+byte-identical databases at every stage from synthesis to the ECO (runs/route_seventh.rst), so a rebuild of that
+commit gives the released layout.
 
 Known limits
 ------------
 
-- 104 pins over the 1.5 ns slew limit at ss (worst place8247/A at 4.827 ns) and 2 over their capacitance limit
-  (worst _48835_/Y at 457.1 fF against 179.5 fF). They lie on a few nets that the global router detoured after
-  the antenna diodes went in, below the north macro row. Setup and hold are met at every corner with these slews.
-- No whole sign-off run: frozen, rebuilt, levels, goals, faults and record were not run on this layout, and the
-  release run was not made.
+- 51 pins over the 1.5 ns slew limit at ss in both modes (worst _39409_/B at 2.289 ns) and 2 at tt (1.52 ns).
+  They lie on nets that the global router detours round the descriptor macro, where met1 and met3 are full west of
+  and above it. Setup and hold are met at every corner with these slews.
+- One net over the antenna ratio: net14206 on met2 at ``u_primary.g_entry[4].u_gate.u_cell_copy8/SCE``, ratio
+  1,188.9 against 400. The fix of the ECO (commit 8b918b8) has not been built.
+- runs/signoff.csv holds run route 3's figures, so the record check is open.
 - The SRAMs have a typical timing view only, so timing through them at ss and ff, their power and the IR drop are
   estimates.
 - Density rules are not checked by the sign-off deck, and the block has no metal fill.
 - The IHP reference has no layout.
-- The ring_clk insertion delay is 4.9 ns at ss (mean), which the chip tree must match (integration notes, Clocks).
+- The ring_clk insertion delay is 5.1 ns at ss (mean), which the chip tree must match (integration notes, Clocks).

@@ -383,8 +383,8 @@ fail once on a damaged input, named in the table.
      - an unknown corner, a missing parasitics file, parasitics of another database
 
 The damaged inputs were copies under a build folder; the committed files were not changed for them. On the
-layout of run route 5 after its ECO every own check passed again, with the SRAM latch margin at 0.147 ns (fast)
-and utilization at 47.0% (runs/route_fifth.rst).
+layout of run route 7 every own check passed again inside its ``make signoff``, with the SRAM latch margin at
+0.165 ns (fast) and utilization at 47.0% (runs/route_seventh.rst).
 
 Known weaknesses
 ----------------
