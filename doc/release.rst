@@ -64,7 +64,8 @@ Known limits
   They lie on nets that the global router detours round the descriptor macro, where met1 and met3 are full west of
   and above it. Setup and hold are met at every corner with these slews.
 - One net over the antenna ratio: net14206 on met2 at ``u_primary.g_entry[4].u_gate.u_cell_copy8/SCE``, ratio
-  1,188.9 against 400. The fix of the ECO (commit 8b918b8) has not been built.
+  1,188.9 against 400. With the ECO's fix (commit 8b918b8), a run of the ECO outside make left no antenna
+  net in the flow's own check, but the fix has not been through a make signoff.
 - runs/signoff.csv holds run route 3's figures, so the record check is open.
 - The SRAMs have a typical timing view only, so timing through them at ss and ff, their power and the IR drop are
   estimates.

@@ -166,6 +166,19 @@ The spread placement raised the ring_clk mean arrival at ss from 4.865 to 5.070 
 Next
 ----
 
-The slew misses and the antenna net are the two misses. The antenna fix is committed (8b918b8). The slew misses
-need the horizontal room west of and above the descriptor macro. Two further steps are open: a second ECO repair
-round on the extracted layout, and moving that macro or the channels round it.
+The ECO of commit 8b918b8 was run once more on build A's routed database, outside make and at 3 threads, with two
+further rounds of repair on the extracted layout after the antenna rounds:
+
+.. code-block:: text
+
+    eco: antenna buffers: 1 cells new, resized or moved, 7 beside them, 4 nets to route again
+    eco: repair round 1: setup 0.000 ns (0 endpoints), hold 0.099 ns (0 endpoints), 51 slew, 0 capacitance, 0 antenna nets
+    eco: repair round 1: 14 cells new, resized or moved, 95 beside them, 136 nets to route again
+    eco: repair round 2: setup 0.000 ns (0 endpoints), hold 0.100 ns (0 endpoints), 49 slew, 0 capacitance, 0 antenna nets
+    eco: repair round 2: 0 cells new, resized or moved, 0 beside them, 0 nets to route again
+
+The antenna buffer mended net14206, and check_antennas counted no net over the ratio after it. The extra rounds took the slew pins from 51 to 49, and the second changed no
+cell, so they were not committed. The run was stopped there, before its fill and final extraction.
+
+The slew misses need horizontal room west of and above the descriptor macro, in the floorplan round that macro
+and its channels. That is the next step.

@@ -21,7 +21,8 @@ gave `SIGNOFF FAIL` on txp with 27 checks passed, two failed and the record open
   west of and above it. Lowering the placement density from 0.55 to 0.40 halved those detours (39 routed nets against
   63 on run route 5) and cleared every capacitance miss, but did not remove them (runs/route_sixth.rst).
 - antenna: one net, net14206 on met2 at the SCE pin of a clock gate copy, ratio 1,188.9 against 400. The ECO's
-  buffer rounds did not find that pin by its escaped name. Commit 8b918b8 fixes the lookup; it has not been built.
+  buffer rounds did not find that pin by its escaped name. Commit 8b918b8 fixes the lookup, and the ECO run again
+  with it on route 7's routed database left no antenna net in the flow's own check, but that commit has not been through a make signoff.
 - record: runs/signoff.csv still holds run route 3's figures (listed in tb/pending, renewed on a signed-off layout).
 
 Every other check passed in that run: lock, design, size, bench, structure, equiv, crossings, coverage, mutants,
@@ -99,9 +100,10 @@ Closed:
 Open:
 - **the block is not signed off on the new outline.** The slew misses come from nets that the global router detours
   round the descriptor macro, where met1 and met3 are full west of and above it. The route stage now lists them
-  (41 on route 7). Next are the floorplan round that macro and a second ECO repair round on the extracted layout;
-  neither has been built.
-- the antenna net of route 7, whose fix (commit 8b918b8) has not been through a build
+  (41 on route 7). Two more ECO repair rounds on the extracted layout took the slew pins only from 51 to 49
+  (runs/route_seventh.rst), so the next step is the floorplan round that macro, which has not been built.
+- the antenna net of route 7. With its fix (commit 8b918b8) the ECO, run again on route 7's routed database
+  outside make, left no antenna net in the flow's own check, but the fix has not been through a make signoff
 - the ring_clk insertion delay is 5.1 ns at ss (mean), up from 4.9 ns on route 5 with the spread placement. The
   balance step pads every cluster to the latest clock gate, so it did not fall (runs/route_fourth.rst)
 - runs/signoff.csv still holds run route 3's figures, so the record stays open until a signed-off layout renews it
