@@ -7,7 +7,8 @@ placement and 6 after it:
 - Build A began as a clean clone of 676b6da, whose route stage crashed (signal 11, see runs/route_sixth.rst). The
   clone was then moved to f7ba90f, which changes only flow/route.tcl, and ``make signoff`` went on from the route
   stage. Every sign-off figure below is build A's.
-- Build B is a clean clone of f7ba90f, built by ``make signoff`` in one command beside A.
+- Build B is a clean clone of f7ba90f, built by ``make signoff`` in one command beside A (11,164 s). Its sign-off
+  gave the same verdict and the same figures as A's, all 101 but the RTL simulation time, and its own checks passed.
 
 Stage times (build A)
 ---------------------

@@ -33,8 +33,9 @@ with density not checked; LVS treats the SRAMs as black boxes. The txp_ihp runs 
 the same `make signoff`).
 
 Build A of route 7 began as a clean clone of 676b6da and was moved to f7ba90f before its route stage, after that
-stage had crashed; build B is a clean clone of f7ba90f built beside it. The two gave byte-identical databases at
-every stage from synthesis to the ECO, so builds of one commit repeat. The head of main differs from f7ba90f by the
+stage had crashed. Build B is a clean clone of f7ba90f, built by `make signoff` in one command (3 h 6 min), and gave
+the same verdict, the same sign-off figures and the same own-check results. The two builds gave byte-identical
+databases at every stage from synthesis to the ECO, so builds of one commit repeat. The head of main differs from f7ba90f by the
 ECO's antenna pin lookup (8b918b8) and by documents, so a rebuild of it would mend the antenna net and is not this
 layout.
 
