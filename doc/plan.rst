@@ -329,7 +329,8 @@ Rows
   moves S1 into the spine beside D if it fails.
 - The south row holds slices 2 and 3, R0, centred, leaving a field of about 320 um at each end of the south edge for
   the drop and add pins.
-- D lies in the spine west of centre, R0, write side toward the ingress and read side toward the egress.
+- D lies in the spine west of centre, R0, write side toward the ingress and read side toward the egress. Its centre
+  is at 0.46 of the core width from the west edge (0.33 in the first cut; see Placement below).
 - Write data runs along the edge channels from the ingress in one full cycle. Read data leaves the capture
   registers into the spine and runs east to the egress in one full cycle.
 - The keep-out is a placement blockage and a routing obstruction on met1 to met4. Only met5 straps cross it.
@@ -373,6 +374,14 @@ The standard cells with their taps cover about 15% of the core between the macro
 placement runs at a target density of 0.40. At 0.55 the cells packed west of and above the descriptor macro, met1
 and met3 filled there, and the global router detoured 70 nets round the macro, the worst by 4.5 mm for a span of
 0.55 mm. At 0.30 the cells spread into the channels round the macros and the global route overflowed (run route 6).
+
+With D's centre at 0.33 of the core width, the group table (1,705 registers and its address compare) sat in the band
+between D and the north row, 1,140 um wide and 400 um high. Met1 and met3, the only horizontal signal layers, filled
+there, the global router still detoured 41 nets round D, the worst 3.5 mm for a span of 0.69 mm, and after the ECO 51
+pins on those nets stayed over the 1.5 ns slew limit at ss (run route 7). With D's centre at 0.46 the band west of D
+is 408 um wider, and the global route of the same netlist detoured one net, with 5,054,719 um of wire against
+5,199,336 um. Before the route stage's repairs the worst setup slack was -0.53 ns with -0.68 ns in total, against
+-0.45 ns and -3.45 ns (run route 8).
 
 Timing budgets
 --------------

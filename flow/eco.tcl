@@ -291,40 +291,114 @@ proc antenna_gates {report} {
     return $gates
 }
 
-set round 0
-set antenna_buffers 0
-while {[check_antennas -report_file $reports.antenna_round.rpt] > 0 && $round < 5} {
-    set gates [antenna_gates $reports.antenna_round.rpt]
-    if {$round < 2 || [llength $gates] == 0} {
-        repair_antennas_serial sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-        route_details
-    } else {
-        set before_buffers [snapshot]
-        global_route -start_incremental -resistance_aware
-        foreach gate $gates {
-            # The report gives the database's name, with bus brackets escaped. get_pins took that name for a
-            # pattern and matched nothing on a clock gate copy's SCE pin (run route 7), so the pin is found by name.
-            set iterm [$block findITerm $gate]
-            set pin [sta::find_pin $gate]
-            if {$iterm eq "NULL" || $pin eq "NULL"} {
-                puts "eco: antenna gate $gate not found, left to the diodes"
-                continue
+proc antenna_rounds {} {
+    global block reports antenna_buffers
+    set round 0
+    while {[check_antennas -report_file $reports.antenna_round.rpt] > 0 && $round < 5} {
+        set gates [antenna_gates $reports.antenna_round.rpt]
+        if {$round < 2 || [llength $gates] == 0} {
+            repair_antennas_serial sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+            route_details
+        } else {
+            set before_buffers [snapshot]
+            global_route -start_incremental -resistance_aware
+            foreach gate $gates {
+                # The report gives the database's name, with bus brackets escaped. get_pins took that name for a
+                # pattern and matched nothing on a clock gate copy's SCE pin (run route 7), so the pin is found by name.
+                set iterm [$block findITerm $gate]
+                set pin [sta::find_pin $gate]
+                if {$iterm eq "NULL" || $pin eq "NULL"} {
+                    puts "eco: antenna gate $gate not found, left to the diodes"
+                    continue
+                }
+                lassign [$iterm getAvgXY] - x y
+                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin \
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name antenna_buffer \
+                    -net_name antenna_buffer_net
+                incr antenna_buffers
             }
-            lassign [$iterm getAvgXY] - x y
-            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name antenna_buffer \
-                -net_name antenna_buffer_net
-            incr antenna_buffers
+            route_changes $before_buffers "antenna buffers"
         }
-        route_changes $before_buffers "antenna buffers"
+        incr round
     }
-    incr round
+    return $round
+}
+set antenna_buffers 0
+set round [antenna_rounds]
+
+# SLEW ON THE ROUTED WIRES
+# The resizer buffers a net along its Steiner tree, which knows no detour. A buf_8 net of 0.7 mm span that the
+# router took 3.0 mm round the crowded band above the descriptor macro kept 2.29 ns of slew at ss after the
+# repair, and a second repair_design on the extracted layout changed no cell (run route 7). So the layout is
+# extracted again, and each net that is still over the slew limit gets a buf_8 halfway between its driver and
+# the centre of its loads, which then drives all of the loads: each half is about half as long as the wire it
+# replaces. At most two rounds.
+proc slew_nets {file} {
+    report_to $file {
+        report_check_types -max_slew -violators
+    }
+    set nets {}
+    set pins 0
+    foreach line [split [exec cat $file] \n] {
+        if {![string match *VIOLATED* $line]} { continue }
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+            error "unparsed slew report line in $file: $line"
+        }
+        incr pins
+        # A port is not split here; the count after the ECO shows it.
+        set pin [sta::find_pin $name]
+        set net [expr {$pin eq "NULL" ? "NULL" : [$pin net]}]
+        if {$net ne "NULL"} { set net [sta::sta_to_db_net $net] }
+        if {$net eq "NULL"} {
+            puts "eco: slew pin $name left alone: no cell pin on a net of the database"
+            continue
+        }
+        if {$net ni $nets} { lappend nets $net }
+    }
+    if {$pins != [sta::max_slew_violation_count]} {
+        error "$pins pins read from $file, [sta::max_slew_violation_count] over the slew limit"
+    }
+    return $nets
+}
+
+set slew_buffers 0
+for {set slew_round 1} {$slew_round <= 2} {incr slew_round} {
+    save_stage eco_round
+    extract eco_round
+    read_parasitics eco_round
+    set nets [slew_nets $reports.slew_round$slew_round.rpt]
+    puts "eco: slew round $slew_round: [sta::max_slew_violation_count] pins on [llength $nets] nets over the slew limit"
+    if {[llength $nets] == 0} { break }
+    set before_buffers [snapshot]
+    global_route -start_incremental -resistance_aware
+    foreach net $nets {
+        set name [$net getName]
+        set driver [driver_of $net]
+        set loads [loads_of $net]
+        # A clock net belongs to the tree, and a net that a port drives has no cell to split from: both are
+        # left as they are, and the count after the ECO shows them.
+        if {$driver eq "NULL" || [llength $loads] == 0 || [$net getSigType] eq "CLOCK"} {
+            puts "eco: slew net $name left alone: no cell driver, no load or a clock net"
+            continue
+        }
+        lassign [location $driver] x0 y0
+        lassign [centre $loads] x1 y1
+        lassign [legal_spot [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+        set pins [lmap load $loads { sta::find_pin [$load getName] }]
+        if {"NULL" in $pins} { error "a load pin of slew net $name is not known to the timer" }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name slew_buffer -net_name slew_buffer_net
+        incr slew_buffers
+    }
+    route_changes $before_buffers "slew round $slew_round"
+    incr round [antenna_rounds]
 }
 set violations 0
 if {[file exists $reports.drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [exec cat $reports.drc.rpt]]
 }
-puts "eco: $violations detailed routing violations after $round antenna rounds, $antenna_buffers antenna buffers"
+puts "eco: $violations detailed routing violations after $round antenna rounds, $antenna_buffers antenna buffers,\
+    $slew_buffers slew buffers"
 
 # FILL
 # The router's antenna repair places its diodes without the tie cells' padding, and two diodes beside a tie cell

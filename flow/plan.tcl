@@ -15,7 +15,11 @@ set south_channel 60.0
 set macro_halo 5.0
 set macro_top_pitch 6.9                ;# top edges 0.8 um above a multiple of this routed clean
 set macro_top_offset 0.8
-set descriptor_x_fraction 0.33         ;# centre of D along the spine
+# D's centre along the spine, still west of the core's centre. At 0.33 the group table packed into the band between D
+# and the north row, 1,140 um wide and 400 um high, where met1 and met3 filled, and the global router detoured 41 nets
+# round D by up to 3.5 mm (run route 7); the ECO left 51 pins over the slew limit on them. At 0.46 the same global
+# route detoured one net, with 2.8% less wire (run route 8).
+set descriptor_x_fraction 0.46
 
 # PINS
 set pin_pitch_ns 0.92                  ;# two met2 tracks

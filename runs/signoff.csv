@@ -5,16 +5,16 @@ txp,bench_ringout_words_per_cycle,1
 txp,bench_saturated_from_ns,15587.5
 txp,bench_saturated_to_ns,114712
 txp,bench_short_ringout_words_per_cycle,1
-txp,cell_area_um2,473081
-txp,core_area_um2,6.13669e+06
-txp,die_area_um2,6.24495e+06
-txp,excepted_endpoints,6948
-txp,exceptions,16
-txp,hold_slack_ns,0.022884
+txp,cell_area_um2,526580
+txp,core_area_um2,6.13132e+06
+txp,die_area_um2,6.2396e+06
+txp,excepted_endpoints,6850
+txp,exceptions,14
+txp,hold_slack_ns,0.107109
 txp,max_delays_ns,12.5
 txp,period_ns,12.5
-txp,power_mw,150.709
+txp,power_mw,158.42
 txp,setup_slack_ns,0
-txp,synth_cells,38407
-txp,timed_endpoints,41259
-txp,wire_length_um,3.97272e+06
+txp,synth_cells,38466
+txp,timed_endpoints,42032
+txp,wire_length_um,4.16722e+06
