@@ -277,7 +277,9 @@ if {$timing_misses} {
 # diodes on the nets over it and route them again. A diode does not help a gate whose own met1 piece is over the
 # ratio when the router joins the diode on met2, and five such rounds left net8381 at 757 against 400 (run route
 # 2). From the third round on, each gate still over the ratio therefore gets a buffer beside it, which gives the
-# gate a short net of its own.
+# gate a short net of its own. The buffer's input then carries the long wire, so it is a buf_8, whose input gate
+# (0.7425 um2) is larger than those it shields. With buf_2 buffers (0.159 um2), nine of them in three rounds,
+# net13415 ended at 641 against 400 on the input of one of them, antenna_buffer16518 (run route 8).
 proc antenna_gates {report} {
     set gates {}
     set pin ""
@@ -312,7 +314,7 @@ proc antenna_rounds {} {
                     continue
                 }
                 lassign [$iterm getAvgXY] - x y
-                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin \
+                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pin \
                     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name antenna_buffer \
                     -net_name antenna_buffer_net
                 incr antenna_buffers
