@@ -10,6 +10,10 @@ Every figure measured on the layout comes from run route 7, commit f7ba90f built
 is not signed off: the README lists what sign-off found open on it. Figures that rest on the SRAM macros' typical
 view or on the specification's count of 8 mW a macro are marked as estimates.
 
+Run route 8 (commit c4b789d) moved the descriptor macro east and failed sign-off on one antenna net only; its
+figures stand in the README and runs/route_eighth.rst. The outline, keep-out, pins and supply straps are the same
+in both runs. These notes are renewed from the first signed-off layout.
+
 Views
 -----
 

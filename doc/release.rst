@@ -6,6 +6,10 @@ for chip integration and the IHP reference netlist. It is not signed off. That r
 checks, electrical and antenna, and left the record open (see Known limits). The release run of the sign-off
 (``--release``) was not made, since nothing may be open for it.
 
+A later layout, run route 8 at commit c4b789d (runs/route_eighth.rst), failed sign-off on one antenna net only and
+cleared route 7's slew misses. This release and its notes have not been rebuilt from it; they will be rebuilt from
+the first signed-off layout.
+
 Contents
 --------
 

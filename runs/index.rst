@@ -207,6 +207,16 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (router)
      - 45% (report_design_area)
      - route_seventh.rst
+   * - route 8
+     - c4b789d
+     - ``make signoff`` from a clean clone; descriptor macro at 0.46 of the core width
+     - met (read latches at 0.000)
+     - 0
+     - +0.123
+     - 0
+     - 0 (router)
+     - 46.9% (plan check)
+     - route_eighth.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven

@@ -7,70 +7,68 @@ reference.
 
 ![Routed block, SRAM rows north and south of the spine, keep-out at the northeast corner](doc/route.png)
 
-The picture is the final layout of run "route 7" (runs/route_seventh.rst), drawn by flow/backend_layout.py in
+The picture is the final layout of run "route 8" (runs/route_eighth.rst), drawn by flow/backend_layout.py in
 `make finish`: the SRAM rows north and south, the descriptor SRAM in the spine and the empty keep-out at the
 northeast corner.
 
 ## Status
 
-Release 1.0 goes out from the layout of run route 7, and it is **not signed off**. `make signoff` at commit f7ba90f
-gave `SIGNOFF FAIL` on txp with 27 checks passed, two failed and the record open:
+The block is **not signed off**. The last `make signoff`, run route 8 from a clean clone of commit c4b789d
+(11,730 s), gave `SIGNOFF FAIL` on txp with 28 checks passed, one failed and the record open:
 
-- electrical: 51 pins over the 1.5 ns slew limit at ss in both modes (worst _39409_/B at 2.289 ns) and 2 at tt
-  (1.52 ns). They lie on nets that the global router detours round the descriptor macro, where met1 and met3 are full
-  west of and above it. Lowering the placement density from 0.55 to 0.40 halved those detours (39 routed nets against
-  63 on run route 5) and cleared every capacitance miss, but did not remove them (runs/route_sixth.rst).
-- antenna: one net, net14206 on met2 at the SCE pin of a clock gate copy, ratio 1,188.9 against 400. The ECO's
-  buffer rounds did not find that pin by its escaped name. Commit 8b918b8 fixes the lookup, and the ECO run again
-  with it on route 7's routed database left no antenna net in the flow's own check, but that commit has not been through a make signoff.
-- record: runs/signoff.csv still holds run route 3's figures (listed in tb/pending, renewed on a signed-off layout).
+- antenna: one net, net13415 on met2 at the input of an antenna buffer that the ECO had put in,
+  antenna_buffer16518/A, ratio 641.25 against 400. The ECO's antenna buffers were buf_2, whose input gate is smaller
+  than the gates they shield. Commit 2aa8622 makes them buf_8. Its ECO, run on route 8's routed database outside
+  make with the make rule's command, left no antenna, slew or capacitance miss, but no `make signoff` has built that
+  commit.
+- record: runs/signoff.csv holds the figures of route 7's layout. Route 8 stayed within 2% of them on all but the
+  excepted endpoints (6,906 against 6,850). tb/pending lists the record.
 
 Every other check passed in that run: lock, design, size, bench, structure, equiv, crossings, coverage, mutants,
-gatesim, placement, grid, macros, parasitics, corners, slack, power, routing, exceptions, clocks, constrained, sdc,
-ir, rtl, lvs, drc and goals (frozen, rebuilt, levels and faults had nothing to judge). DRC is the kit's KLayout deck
-with density not checked; LVS treats the SRAMs as black boxes. The txp_ihp runs that the Makefile makes gave
-`SIGNOFF PARTIAL` with every check that they run passing, and every own check passed (`make own-checks`, inside
-the same `make signoff`).
+gatesim, placement, grid, macros, parasitics, electrical, corners, slack, power, routing, exceptions, clocks,
+constrained, sdc, ir, rtl, lvs, drc and goals (frozen, rebuilt, levels and faults had nothing to judge). DRC is the
+kit's KLayout deck with density not checked; LVS treats the SRAMs as black boxes. The txp_ihp runs that the
+Makefile makes gave `SIGNOFF PARTIAL` with every check that they run passing, and every own check passed
+(`make own-checks`, inside the same `make signoff`).
 
-Build A of route 7 began as a clean clone of 676b6da and was moved to f7ba90f before its route stage, after that
-stage had crashed. Build B is a clean clone of f7ba90f, built by `make signoff` in one command (3 h 6 min), and gave
-the same verdict, the same sign-off figures and the same own-check results. The two builds gave byte-identical
-databases at every stage from synthesis to the ECO, so builds of one commit repeat. The head of main differs from f7ba90f by the
-ECO's antenna pin lookup (8b918b8) and by documents, so a rebuild of it would mend the antenna net and is not this
-layout.
+Route 8 moved the descriptor macro's centre from 0.33 to 0.46 of the core width. The group table no longer packs
+into the band between that macro and the north row, and the global router detoured 1 net (41 on route 7). The slew
+misses of route 7 (51 pins at ss, worst 2.289 ns) are gone: 0 pins over, worst 1.411 ns against 1.5 ns.
 
-The last layout with SIGNOFF PASS is that of run route 3 after its ECO (runs/route_third.rst), on the outline
-before the die was brought to 1.6:1.
+Release 1.0 and its integration notes still describe the layout of run route 7 (commit f7ba90f), which failed
+electrical and antenna; the release run has not been made. The last layout with SIGNOFF PASS is that of run route
+3 after its ECO (runs/route_third.rst), on the outline before the die was brought to 1.6:1.
 
 ## Targets and results
 
-Figures are those of run route 7 (commit f7ba90f, `make signoff`) unless the row names another run.
+Figures are those of run route 8 (commit c4b789d, `make signoff` from a clean clone) unless the row names another
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ring clock, setup at ss 100 C 1.60 V | 80 MHz (12.5 ns), 375 ps uncertainty | met in func and shift, before and after the ECO; 0.000 ns only on the SRAM read latches, which borrow time | route 7 |
-| hold at ff -40 C 1.95 V and ss | 50 ps uncertainty | +0.107 ns at ff, +0.546 ns at ss, both modes | route 7 |
-| APB clock | 50 MHz, asynchronous, 600 ps uncertainty | met (sign-off's slack check, func and shift) | route 7 |
-| scan shift | 25 MHz on both clocks | shift mode met at ss, tt and ff, chain crossings timed for hold | route 7 |
-| port budgets | ring-in 5.0 ns, add 5.6 ns, ring-out 6.25 ns, drop 5.6 ns, APB 9 ns | sdc and slack checks pass; port registers within 0.373 ns of the mean clock arrival at ss (at most 0.5) | route 7 |
-| cut-through latency | at most 8 cycles | 6 cycles | bench workload, route 7 |
-| throughput | one 16-byte word a cycle on every port | ring-out 1.0 word a cycle over the saturated windows and with 2-word frames; ring-in driven back-to-back with every word checked; drop compared in every cycle | bench, route 7 |
-| scan chains | 8, within 5% | 8 chains of 994 and 995 flops (0.10%), shift simulation passes | route 7 |
-| outline | 1.6:1, long side east-west, 46% at RTL freeze | die 3,159.74 x 1,974.72 um (1.6001:1, 6,239,602 um2); 45.93% at freeze, 47.0% routed | route 7 |
-| keep-out | northeast square, a quarter of the block height, only met5 | 495.04 um square from the die's corner (0.2507 of the height); no cell, pin or wire below met5 in it | route 7 |
-| pin sides | ring-in west, ring-out east below the keep-out, add and drop south in client order, APB and clocks north | all pins on their sides and in order | route 7 |
-| layers | signals met1 to met4, grid met4 and met5 | as specified | route 7 |
-| static IR drop | 3% per rail | 0.79% on VDD (14.2 mV), 0.78% on VSS (14.0 mV), an estimate (SRAM power) | route 7 |
-| cells | about 36,000 | 38,466 synthesized (36,696 logic cells) | route 7 |
-| DRC, LVS | clean | 0 markers (KLayout deck, density not checked); LVS clean with the SRAMs as black boxes | route 7 |
-| clock-pin slew at tt | 150 ps | worst 124.0 ps, none of 8,227 pins over, no ECO twin | route 7 |
-| slew and capacitance | Liberty and SDC limits | **51 slew pins over at ss** (worst 2.289 ns), 2 at tt; no capacitance pin over | route 7 |
-| antenna | none | **1 net over the ratio** (1,188.9 against 400) | route 7 |
-| power, workload run | not specified | 158.4 mW, an estimate (106.5 mW of it the SRAMs) | route 7 |
-| IHP synthesis | no unmapped cell | 0 | route 7 |
-| IHP post-synthesis setup at 1.08 V 125 C | met | +4.873 ns | route 7 |
-| sky130 and IHP traces on the throughput run | identical | 9,611 cycles compared, 0 differ (final sky130 netlist against the IHP netlist) | route 7 |
-| ring_clk insertion delay (not specified) | - | 4.513 to 5.375 ns at ss, mean 5.070 ns; 1.689 to 2.040 ns at ff (`make clock-latency`) | route 7 |
+| ring clock, setup at ss 100 C 1.60 V | 80 MHz (12.5 ns), 375 ps uncertainty | met in func and shift; 0.000 ns only on the SRAM read latches, which borrow time | route 8 |
+| hold at ff -40 C 1.95 V | 50 ps uncertainty | +0.123 ns, func and shift | route 8 |
+| APB clock | 50 MHz, asynchronous, 600 ps uncertainty | met (sign-off's slack check, func and shift) | route 8 |
+| scan shift | 25 MHz on both clocks | shift mode met at ss and ff, chain crossings timed for hold | route 8 |
+| port budgets | ring-in 5.0 ns, add 5.6 ns, ring-out 6.25 ns, drop 5.6 ns, APB 9 ns | sdc and slack checks pass; port registers within 0.190 ns of the mean clock arrival at ss (at most 0.5) | route 8 |
+| cut-through latency | at most 8 cycles | 6 cycles | bench workload, route 8 |
+| throughput | one 16-byte word a cycle on every port | ring-out 1.0 word a cycle over the saturated windows and with 2-word frames; ring-in driven back-to-back with every word checked; drop compared in every cycle | bench, route 8 |
+| scan chains | 8, within 5% | 8 chains of 994 and 995 flops (0.10%), shift simulation passes | route 8 |
+| outline | 1.6:1, long side east-west, 46% at RTL freeze | die 3,159.74 x 1,974.72 um (1.6001:1, 6,239,602 um2); 45.93% at freeze, 46.9% routed | route 8 |
+| keep-out | northeast square, a quarter of the block height, only met5 | 495.04 um square from the die's corner (0.2507 of the height); no cell, pin or wire below met5 in it | route 8 |
+| pin sides | ring-in west, ring-out east below the keep-out, add and drop south in client order, APB and clocks north | all pins on their sides and in order | route 8 |
+| layers | signals met1 to met4, grid met4 and met5 | as specified | route 8 |
+| static IR drop | 3% per rail | 0.80% on VDD (14.3 mV), 0.77% on VSS (13.8 mV), an estimate (SRAM power) | route 8 |
+| cells | about 36,000 | 38,466 synthesized | route 8 |
+| DRC, LVS | clean | 0 markers (KLayout deck, density not checked); LVS clean with the SRAMs as black boxes | route 8 |
+| clock-pin slew at tt | 150 ps | worst 131.5 ps, none of 8,227 pins over; the ECO twinned 2 clock leaf buffers | route 8 |
+| slew and capacitance | Liberty and SDC limits | no pin over at ss, tt or ff (worst slew 1.411 ns at ss against 1.5) | route 8 |
+| antenna | none | **1 net over the ratio** (641.25 against 400); fixed by 2aa8622 outside make, not yet built by `make signoff` | route 8 |
+| power, workload run | not specified | 156.0 mW, an estimate (it counts 8 mW for each SRAM) | route 8 |
+| IHP synthesis | no unmapped cell | 0 | route 8 |
+| IHP post-synthesis setup at 1.08 V 125 C | met | +4.873 ns | route 8 |
+| sky130 and IHP traces on the throughput run | identical | 9,611 cycles compared, 0 differ (final sky130 netlist against the IHP netlist) | route 8 |
+| ring_clk insertion delay (not specified) | - | 4.944 to 5.438 ns at ss, mean 5.201 ns; 1.792 to 2.011 ns at ff (`make clock-latency`) | route 8 |
 
 Testbench (`signoff run signoff/txp.toml --only design,bench,mutants,coverage`, commit 55d8f72): 12 runs pass on
 the RTL, including the model check's ten directed tests, the add-offset sweep and the band-table case; mutants 30 of
@@ -90,28 +88,31 @@ Closed:
 - the outline at 1.6:1 on the die, with the keep-out a quarter of the die height from its corner, held to the
   locked die-area goal and checked by the plan check (ratio, keep-out against the die, frozen utilization)
 - a tie cell for every constant pin from synthesis: 61 tie nets of one load each, and the ECO split none
-- clock-pin slew at tt: leaf drivers split by wire in the clock tree stage, worst 124.0 ps on the routed layout
-  with no ECO twin
-- repair margins of 0.15 ns (setup) and 0.20 ns (hold) before detailed routing: setup met and hold at +0.101 ns at
-  ff on the extracted routed layout, before the ECO
+- clock-pin slew at tt: leaf drivers split by wire in the clock tree stage, worst 131.5 ps on route 8
+- repair margins of 0.15 ns (setup) and 0.20 ns (hold) before detailed routing: setup met and hold at +0.141 ns at
+  ff on route 8's extracted routed layout, before the ECO
+- the slew misses of route 7: the descriptor macro moved east (0.46 of the core width), 1 detoured net at global
+  routing, no slew or capacitance pin over on route 8; the ECO also buffers, on the extracted layout, any net still
+  over the slew limit (14 such nets cleared on route 7's layout, outside make)
 - builds repeat: two builds of f7ba90f gave byte-identical databases at every stage (runs/route_seventh.rst)
 - the hand-off views with a read-back of each (`make views`, 12 checks), the integration notes and the release note
 - own measurement of clock insertion delay and skew (`make clock-latency`)
 
 Open:
-- **the block is not signed off on the new outline.** The slew misses come from nets that the global router detours
-  round the descriptor macro, where met1 and met3 are full west of and above it. The route stage now lists them
-  (41 on route 7). Two more ECO repair rounds on the extracted layout took the slew pins only from 51 to 49
-  (runs/route_seventh.rst), so the next step is the floorplan round that macro, which has not been built.
-- the antenna net of route 7. With its fix (commit 8b918b8) the ECO, run again on route 7's routed database
-  outside make, left no antenna net in the flow's own check, but the fix has not been through a make signoff
-- the ring_clk insertion delay is 5.1 ns at ss (mean), up from 4.9 ns on route 5 with the spread placement. The
-  balance step pads every cluster to the latest clock gate, so it did not fall (runs/route_fourth.rst)
-- runs/signoff.csv still holds run route 3's figures, so the record stays open until a signed-off layout renews it
+- **the block is not signed off on the new outline.** Route 8 failed on one antenna net. Its fix (commit 2aa8622,
+  buf_8 antenna buffers) left no miss in the flow's own checks when its ECO ran on route 8's routed database outside
+  make; the next step is one `make signoff` of that commit from a clean clone, then `--record` and the release run.
+- the ECO twinned 2 clock leaf buffers on route 8 (none on route 7); the clock tree stage should leave it none
+- the ring_clk insertion delay is 5.2 ns at ss (mean) on route 8, up from 5.1 ns on route 7. The balance step pads
+  every cluster to the latest clock gate, so it did not fall (runs/route_fourth.rst)
+- runs/signoff.csv holds route 7's figures, recorded from its layout; the record stays open until a signed-off
+  layout renews it
+- release 1.0, its integration notes and release note still describe route 7's layout; the release run has not
+  been made
 - density rules are not checked by the sign-off deck; the SRAMs have a typical timing view only, so their timing
   and power are estimates; the IHP level has no layout
 
-tb/pending lists the electrical and antenna misses with their figures, and the record.
+tb/pending lists the antenna miss of route 8 with its figure, and the record.
 
 ## Use
 
