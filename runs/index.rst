@@ -217,6 +217,16 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (router)
      - 46.9% (plan check)
      - route_eighth.rst
+   * - route 8, build B
+     - 2aa8622
+     - route 8's build with the ECO of 2aa8622 run outside make, then ``make signoff`` from the finish stage
+     - met (read latches at 0.000)
+     - 0
+     - +0.123
+     - 0
+     - 0 (router)
+     - 46.9% (plan check)
+     - route_eighth.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven

@@ -233,3 +233,30 @@ rule's command at 6 threads and the pin list of its second attempt (2,174 s):
     eco: after: setup 0.000 ns (0 endpoints), hold 0.143 ns (0 endpoints), 0 slew, 0 capacitance, 0 antenna nets
 
 No ``make signoff`` has built commit 2aa8622.
+
+Build B: route 8 with the buf_8 antenna buffers
+-----------------------------------------------
+
+A copy of route 8's clone and build (its databases up to route.odb byte for byte) was moved to commit 2aa8622,
+which changes only flow/eco.tcl. The ECO outputs of the run above (final.odb, final.def and the ECO's reports) were
+put into its build folder, so ``make signoff`` went on from the finish stage there: the ECO stage was not run by
+make, but by the make rule's command on the same inputs. Its sign-off:
+
+.. code-block:: text
+
+    PASS  antenna      1 of 1 items passed, 275 s
+    PASS  electrical   19 of 19 items passed, 320 s
+    PASS  lvs          11 of 11 items passed, 1040 s
+    PASS  drc          3 of 3 items passed, 1933 s
+    OPEN  record       20 of 21 items passed, 0 s
+            fail excepted_endpoints: 6906, recorded as 6850 (within 0.02)
+    SIGNOFF OPEN txp (not signed off): 29 passed; open: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed but the record, which tb/pending held open: 0 antenna nets, 0 slew pins over (worst 1.411 ns at
+ss), hold +0.123 ns at ff, clock-pin slew 131.45 ps at tt, port registers within 0.190 ns of the mean at ss, IR
+drop 0.80% and 0.77%, power 156.0 mW (estimate), cell area 516,853 um2, wirelength 4,092,238 um. Both txp_ihp runs
+gave SIGNOFF PARTIAL with every check they run passing.
+
+This is not the closure run: no clean clone of one commit was built by ``make signoff`` in one command, and the
+record was not renewed. The next run is ``make signoff`` from a clean clone of the head, then a whole run with
+``--record`` on its layout, then the release run.
