@@ -237,14 +237,18 @@ Every register sits one cell below the tree: a clock gate copy for each cluster 
 a half perimeter of 400 um, each copy followed by a clkbuf_16), or a clkbuf_16 cluster cell for the ungated ones.
 The tree builder sees only these cells as sinks. It splits the die until a region holds six of them at most, and
 each of its buffers is then moved to the centre of the cells that it drives, from the leaves up, and kept 20 um
-clear of the macros. A buffer left with a single load is removed. A cluster cell whose pins then span more than
+clear of the macros. A buffer left with a single load is removed. The root buffer of each clock is placed at the
+clock pin, so that the root drives the trunk to the centre of the die and the chip's clock driver sees a short
+net. A cluster cell whose pins then span more than
 200 um of half perimeter is split by position, each further part with a twin on the same input net (a clock gate
 with a copy of the gate), since routed leaf nets up to 200 um stay under 0.18 ns of slew at ss and 150 ps at tt.
 Delay cells ahead of the cluster cells balance the arrivals at ss, and the clock nets are
 routed on met3 and met4 with the global router's resistance-aware mode. Without that mode the router detoured the
 tree round the crowded band below the north row on met1 and met2. Each SRAM wrapper's read latches and clk1
 inverter hang from a root buffer of their own, with a delay cell ahead of the inverter so that the latches close
-before clk1 rises, by 0.15 ns at the tree stage and 0.10 ns after global routing at least.
+before clk1 rises, by 0.15 ns at the tree stage and 0.10 ns after global routing at least. The delay cell sits at
+the macro's clk1 pin. Where it would stretch the latches' net beyond 200 um of half perimeter, a feed buffer
+beside the root, on the root's input net, drives it alone, so the clk1 path keeps the same number of stages.
 
 Crossings carry a set_max_delay of one ring period (12.5 ns).
 

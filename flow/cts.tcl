@@ -205,6 +205,25 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $removed] tree buffers with a single load removed: [lsort $removed]"
 
+# CLOCK ROOTS
+# The builder puts each root at the centre of its tree. The ring_clk root sat 1,237 um below its pin on the north
+# edge, so the chip's clock driver carried that wire, with 0.66 ns at ss and a slew of 0.81 ns into the root (run
+# route 8). Each root moves to its pin and drives the wire itself, which took 0.44 ns off the mean ring_clk arrival
+# at ss at the tree stage (run clock 1).
+foreach clock {ring_clk apb_clk} {
+    set root [$block findInst clkbuf_0_$clock]
+    set pin [lindex [[$block findBTerm $clock] getBPins] 0]
+    set box [$pin getBBox]
+    place_at $root [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+detailed_placement
+foreach clock {ring_clk apb_clk} {
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    lassign [location [[$block findInst clkbuf_0_$clock] findITerm A]] x y
+    puts [format "clock: %s root %.0f um from its pin" $clock \
+        [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0}]]
+}
+
 # LEAF NETS
 # A leaf net's slew follows its wire more than its pin count. On run route 3, routed leaf nets of up to 200 um
 # half perimeter reached at most 0.18 ns at ss (about 0.12 ns at tt), and those of 200 to 520 um up to 0.26 ns,
@@ -213,6 +232,7 @@ puts "clock: [llength $removed] tree buffers with a single load removed: [lsort 
 # that the builder balances as few sinks as before, which kept the tree one level shallower.
 set leaf_span 200.0                    ;# um, half perimeter
 set leaf_twins 0
+set read_feeds {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^(clock_cluster_|read_clock_root_)|_drive$} $name]} { continue }
@@ -222,9 +242,12 @@ foreach inst [$block getInsts] {
         if {[[$load getMTerm] getName] in {CLK GATE clk0}} { lappend sinks $load } else { lappend others $load }
     }
     set groups [clusters $sinks 1000000 $leaf_span]
-    if {[llength $groups] < 2} { continue }
 
-    # A read root's delay cell joins the nearest part.
+    # A read root's delay cell sits at the SRAM's clock pin, up to 270 um from the latches, and on run route 8
+    # the two read roots whose net it stretched to 320 and 420 um reached 0.20 ns at ss once routed. Where it
+    # would take the nearest part beyond the span, that part stays with the root and a feed buffer beside the root
+    # drives the delay cell alone, so that the clk1 path keeps the root's stage count.
+    set feed ""
     foreach load $others {
         lassign [location $load] x y
         set nearest 0
@@ -237,9 +260,20 @@ foreach inst [$block getInsts] {
                 set nearest $index
             }
         }
-        lset groups $nearest [concat [lindex $groups $nearest] [list $load]]
+        set joined [concat [lindex $groups $nearest] [list $load]]
+        if {[string match read_clock_delay_* [[$load getInst] getName]] && [span $joined] > $leaf_span} {
+            regexp {_([0-9]+)$} [[$load getInst] getName] -> number
+            set feed [drive_through [[$inst getMaster] getName] read_clock_feed_$number [[$inst findITerm A] getNet] \
+                [list $load]]
+            lappend read_feeds $feed $inst
+            set groups [concat [lrange $groups $nearest $nearest] [lreplace $groups $nearest $nearest]]
+        } else {
+            lset groups $nearest $joined
+        }
     }
+    if {[llength $groups] < 2 && $feed eq ""} { continue }
     place_at $inst {*}[centre [lindex $groups 0]]
+    if {$feed ne ""} { place_at $feed {*}[location [$inst findITerm A]] }
     set part 1
     foreach group [lrange $groups 1 end] {
         if {[string match *_drive $name]} {
@@ -259,7 +293,7 @@ foreach inst [$block getInsts] {
         incr leaf_twins
     }
 }
-puts "clock: $leaf_twins leaf drivers split for nets over $leaf_span um"
+puts "clock: $leaf_twins leaf drivers split for nets over $leaf_span um, [expr {[llength $read_feeds] / 2}] read delay cells fed apart"
 detailed_placement
 
 # PROPAGATED CLOCKS
@@ -278,6 +312,11 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts [format "clock: %d balance cells in %d rounds, ring_clk target %.3f ns at ss" $balance_count $round \
     [dict get $targets ring_clk]]
+
+# A feed buffer follows its root onto the net behind the root's balance cells.
+foreach {feed root} $read_feeds {
+    move_loads [list [$feed findITerm A]] [[$root findITerm A] getNet]
+}
 detailed_placement
 estimate_parasitics -placement
 clock_spread
