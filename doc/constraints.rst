@@ -290,7 +290,9 @@ shift, added over the two modes.
 
 We counted the endpoints in the same way with OpenSTA on that layout at ss, each exception alone in a session
 that held the false paths back, and got the sign-off figures exactly. The early sign-off run on the same layout
-with the present constraints reports 6,864 excepted endpoints and 14 exceptions, as in the column "now".
+with the present constraints reports 6,864 excepted endpoints and 14 exceptions, as in the column "now". On the
+signed-off layout of run route 9 the full sign-off reports 6,906 excepted endpoints of 41,928 timed endpoints with
+the same 14 exceptions. The count by exception was not taken again on that layout.
 
 .. list-table::
    :header-rows: 1

@@ -6,13 +6,9 @@ with nine SRAM macros inside, handed to chip integration as release 1.0. These n
 to place, connect, time and verify both instances from the views alone. What the block does at its ports and
 registers is specified in the Santol-TXP interface.
 
-Every figure measured on the layout comes from run route 7, commit f7ba90f built by ``make signoff``. That layout
-is not signed off: the README lists what sign-off found open on it. Figures that rest on the SRAM macros' typical
-view or on the specification's count of 8 mW a macro are marked as estimates.
-
-Run route 8 (commit c4b789d) moved the descriptor macro east and failed sign-off on one antenna net only; its
-figures stand in the README and runs/route_eighth.rst. The outline, keep-out, pins and supply straps are the same
-in both runs. These notes are renewed from the first signed-off layout.
+Every figure measured on the layout comes from run route 9, commit 98607eb built by ``make signoff`` from a clean
+clone, which gave SIGNOFF PASS. Figures that rest on the SRAM macros' typical view or on the specification's count
+of 8 mW a macro are marked as estimates.
 
 Views
 -----
@@ -87,7 +83,7 @@ Outline and keep-out
    * - keep-out
      - 495.04 um square at the die's northeast corner, from x = 2,664.70 um and y = 1,479.68 um to the corner
    * - utilization
-     - 47.0% of the core less the keep-out
+     - 46.9% of the core less the keep-out
 
 The keep-out side is a quarter of the die height (493.68 um) rounded up to a whole row of 2.72 um. The block has
 nothing inside it below met5. Six of the block's met5 supply straps cross it (see Power grid). The chip places the
@@ -197,11 +193,11 @@ run below. It is an estimate, because that power counts 8 mW for each SRAM.
      - block drop
      - share of the 3% left to the chip grid
    * - VDD
-     - 14.2 mV (0.79%)
-     - 39.8 mV (2.21%)
+     - 14.3 mV (0.80%)
+     - 39.7 mV (2.20%)
    * - VSS
-     - 14.0 mV (0.78%)
-     - 40.0 mV (2.22%)
+     - 13.8 mV (0.77%)
+     - 40.2 mV (2.23%)
 
 The specification's limit of 3% per rail (54 mV at 1.80 V) counts from the chip's supply to the farthest cell, and
 the drop of the chip grid to the feed points adds to the block's own drop. The chip grid must therefore hold every
@@ -220,11 +216,11 @@ parasitics.
    * - part
      - power per block
    * - total
-     - 158.4 mW, an estimate
+     - 156.0 mW, an estimate
    * - SRAM macros
      - 106.5 mW, an estimate that rests on the macros' Liberty and the specification's 8 mW a macro
    * - clock tree
-     - 22.1 mW
+     - 20.2 mW
    * - leakage
      - 0.13 mW
 
@@ -251,20 +247,20 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 4.513
-     - 5.070
-     - 5.375
-     - 0.862
+     - 4.946
+     - 5.202
+     - 5.440
+     - 0.494
    * - tt, 25 C, 1.80 V
-     - 2.557
-     - 2.838
-     - 3.084
-     - 0.527
+     - 2.758
+     - 2.903
+     - 3.078
+     - 0.319
    * - ff, -40 C, 1.95 V
-     - 1.689
-     - 1.866
-     - 2.040
-     - 0.351
+     - 1.793
+     - 1.893
+     - 2.012
+     - 0.219
 
 .. list-table:: ``apb_clk`` at the registers, ns
    :header-rows: 1
@@ -275,24 +271,25 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 1.690
-     - 1.800
-     - 1.919
-     - 0.229
+     - 1.624
+     - 1.754
+     - 1.883
+     - 0.260
    * - tt, 25 C, 1.80 V
-     - 0.953
-     - 1.000
-     - 1.074
-     - 0.122
+     - 0.911
+     - 0.974
+     - 1.027
+     - 0.115
    * - ff, -40 C, 1.95 V
-     - 0.638
-     - 0.664
-     - 0.718
-     - 0.080
+     - 0.608
+     - 0.647
+     - 0.673
+     - 0.065
 
 The same report lists the SRAM clock pins separately. They are internal to the block and the chip needs nothing
-from them. The registers on port paths lie within 0.37 ns of the mean at ss, 0.20 ns at tt and 0.13 ns at ff
-(sign-off's clocks check), which the block has already absorbed in its port timing.
+from them. The ``ring_clk`` registers on port paths lie within 0.19 ns of the mean at ss, 0.15 ns at tt and
+0.10 ns at ff, and the ``apb_clk`` ones within 0.12, 0.05 and 0.03 ns (sign-off's clocks check). The block has
+already absorbed these offsets in its port timing.
 
 The port budgets below count from the mean arrival, not from the clock pin. The chip tree must therefore treat each
 block clock pin as a sink that already carries the block's mean insertion delay, and deliver the clock to that pin

@@ -1,14 +1,13 @@
 Santol-TXP release 1.0
 ======================
 
-Release 1.0 is the routed sky130 block of run route 7, built by ``make signoff`` at commit f7ba90f, with its views
-for chip integration and the IHP reference netlist. It is not signed off. That run gave SIGNOFF FAIL on two
-checks, electrical and antenna, and left the record open (see Known limits). The release run of the sign-off
-(``--release``) was not made, since nothing may be open for it.
-
-A later layout, run route 8 at commit c4b789d (runs/route_eighth.rst), failed sign-off on one antenna net only and
-cleared route 7's slew misses. This release and its notes have not been rebuilt from it; they will be rebuilt from
-the first signed-off layout.
+Release 1.0 is the routed sky130 block of run route 9, built by ``make signoff`` from a clean clone of commit
+98607eb, with its views for chip integration and the IHP reference netlist. That run gave SIGNOFF PASS on txp, and
+the release run of the sign-off (``signoff run signoff/txp.toml --release``) on the same layout gave SIGNOFF PASS
+with nothing open. The release run read the layout ``build/txp/final.gds`` with the SHA-256 sum
+f0b0d33a356e8dfcbc16c8ce30a506b177b6646087f0a19b18ddd1965527e734. A rebuild writes the same GDS but for the
+creation dates in each cell's header, so its sum differs; the GDS of route 8's build B differed from it in those
+2,688 bytes alone.
 
 Contents
 --------
@@ -57,22 +56,20 @@ Rebuilding
     make signoff       # the same, then sign-off at both levels and the own checks
     make clock-latency # insertion delay and skew at ss, tt and ff on the final layout
 
-The stages up to placement run at 8 threads and the later ones at a fixed 6. Two builds of commit f7ba90f gave
-byte-identical databases at every stage from synthesis to the ECO (runs/route_seventh.rst), so a rebuild of that
-commit gives the released layout.
+The stages up to placement run at 8 threads and the later ones at a fixed 6. The databases of route 9 equal those
+of run route 8 (commit c4b789d, whose flow differs only in the ECO) at every stage up to detailed routing, and its
+final database equals that of route 8's build B, which ran the ECO of 98607eb (runs/route_ninth.rst). A rebuild of
+98607eb therefore gives the released layout. Later commits change the clock tree stage, so they give another
+layout.
 
 Known limits
 ------------
 
-- 51 pins over the 1.5 ns slew limit at ss in both modes (worst _39409_/B at 2.289 ns) and 2 at tt (1.52 ns).
-  They lie on nets that the global router detours round the descriptor macro, where met1 and met3 are full west of
-  and above it. Setup and hold are met at every corner with these slews.
-- One net over the antenna ratio: net14206 on met2 at ``u_primary.g_entry[4].u_gate.u_cell_copy8/SCE``, ratio
-  1,188.9 against 400. With the ECO's fix (commit 8b918b8), a run of the ECO outside make left no antenna
-  net in the flow's own check, but the fix has not been through a make signoff.
-- runs/signoff.csv holds run route 3's figures, so the record check is open.
 - The SRAMs have a typical timing view only, so timing through them at ss and ff, their power and the IR drop are
   estimates.
 - Density rules are not checked by the sign-off deck, and the block has no metal fill.
+- LVS compares the block with the SRAMs as black boxes.
 - The IHP reference has no layout.
-- The ring_clk insertion delay is 5.1 ns at ss (mean), which the chip tree must match (integration notes, Clocks).
+- The ring_clk insertion delay is 5.2 ns at ss (mean), which the chip tree must match (integration notes, Clocks).
+- The ECO gave two read clock roots a twin, since their routed nets reached 0.20 ns of clock slew at ss. The worst
+  clock pin is at 131.5 ps at tt, against 150 ps.

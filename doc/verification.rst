@@ -385,7 +385,8 @@ fail once on a damaged input, named in the table.
 The damaged inputs were copies under a build folder; the committed files were not changed for them. On the
 layout of run route 7 every own check passed again inside its ``make signoff``, with the SRAM latch margin at
 0.165 ns (fast) and utilization at 47.0% (runs/route_seventh.rst). On the layout of run route 8 (commit c4b789d) they
-passed again, with the SRAM latch margin at 0.152 ns (fast) and utilization at 46.9% (runs/route_eighth.rst).
+passed again, with the SRAM latch margin at 0.152 ns (fast) and utilization at 46.9% (runs/route_eighth.rst), and so
+they did on the signed-off layout of run route 9 (commit 98607eb), with the same figures (runs/route_ninth.rst).
 
 Known weaknesses
 ----------------

@@ -227,6 +227,36 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (router)
      - 46.9% (plan check)
      - route_eighth.rst
+   * - record on route 8, build B
+     - 2aa8622
+     - ``signoff run --record`` on build B's layout with the pending list empty: SIGNOFF PASS
+     - met (read latches at 0.000)
+     - 0
+     - +0.123
+     - 0
+     - 0 (KLayout deck)
+     - 46.9% (plan check)
+     - route_ninth.rst
+   * - route 9
+     - 98607eb
+     - ``make signoff`` from a clean clone: SIGNOFF PASS on txp, own checks pass
+     - met (read latches at 0.000)
+     - 0
+     - +0.123
+     - 0
+     - 0 (KLayout deck)
+     - 46.9% (plan check)
+     - route_ninth.rst
+   * - clock 1
+     - 397fbc2 (clock tree stage)
+     - clock tree, global and detailed routing and the ECO's first steps on route 8's placement, outside make
+     - -0.43 at global routing, before its repair
+     - -0.57
+     - +0.144 (ECO, before repair)
+     - 0
+     - 0 (router)
+     - 45% (report_design_area)
+     - clock_first.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven
