@@ -206,10 +206,10 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $removed] tree buffers with a single load removed: [lsort $removed]"
 
 # CLOCK ROOTS
-# The builder puts each root at the centre of its tree. The ring_clk root sat 1,237 um below its pin on the north
-# edge, so the chip's clock driver carried that wire, with 0.66 ns at ss and a slew of 0.81 ns into the root (run
-# route 8). Each root moves to its pin and drives the wire itself, which took 0.44 ns off the mean ring_clk arrival
-# at ss at the tree stage (run clock 1).
+# The builder puts each root at the centre of its tree. The ring_clk root sat about 1,240 um below its pin on the
+# north edge, so the chip's clock driver carried that wire, with 0.66 ns at ss and a slew of 0.81 ns into the root
+# (run route 8). Each root moves to its pin and drives the wire itself, which took 0.44 ns off the mean ring_clk
+# arrival at ss at the tree stage (run clock 1).
 foreach clock {ring_clk apb_clk} {
     set root [$block findInst clkbuf_0_$clock]
     set pin [lindex [[$block findBTerm $clock] getBPins] 0]

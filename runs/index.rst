@@ -257,6 +257,26 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (router)
      - 45% (report_design_area)
      - clock_first.rst
+   * - route 10
+     - 397fbc2
+     - ``make signoff`` from a clean clone: SIGNOFF OPEN, only the record open (excepted endpoints)
+     - met (read latches at 0.000)
+     - 0
+     - +0.144
+     - 0
+     - 0 (KLayout deck)
+     - 46.9% (plan check)
+     - route_tenth.rst
+   * - record on route 10
+     - 397fbc2
+     - ``signoff run --record`` on route 10's layout with the pending list empty: SIGNOFF PASS
+     - met (read latches at 0.000)
+     - 0
+     - +0.144
+     - 0
+     - 0 (KLayout deck)
+     - 46.9% (plan check)
+     - route_tenth.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven

@@ -172,7 +172,8 @@ What stays open
 - The ECO gave two read clock roots a twin (``read_clock_root_0_twin`` and ``read_clock_root_3_twin``), as on route
   8. The delay cell ahead of each SRAM's clk1 inverter sits at the macro's clock pin, up to 270 um from the read
   latches, and it stretched those two root nets to 418 and 323 um of half perimeter, which reached 0.20 ns of
-  clock slew at ss once routed. The worst clock pin stayed at 131.5 ps at tt. Run clock 1 tries the fix.
+  clock slew at ss once routed. The worst clock pin stayed at 131.5 ps at tt. Run clock 1 tried the fix, and run
+  route 10 built it clean with no twin (runs/route_tenth.rst).
 - The ring_clk insertion delay is 5.20 ns at ss (mean). Run clock 1 breaks it down and moves the roots to their
-  pins.
+  pins, which gave 4.57 ns on route 10.
 - Density rules, SRAM timing at ss and ff, and the SRAMs' insides in LVS are not checked (README).

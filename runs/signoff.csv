@@ -5,16 +5,16 @@ txp,bench_ringout_words_per_cycle,1
 txp,bench_saturated_from_ns,15587.5
 txp,bench_saturated_to_ns,114712
 txp,bench_short_ringout_words_per_cycle,1
-txp,cell_area_um2,516853
+txp,cell_area_um2,518527
 txp,core_area_um2,6.13132e+06
 txp,die_area_um2,6.2396e+06
-txp,excepted_endpoints,6906
+txp,excepted_endpoints,6912
 txp,exceptions,14
-txp,hold_slack_ns,0.123084
+txp,hold_slack_ns,0.144057
 txp,max_delays_ns,12.5
 txp,period_ns,12.5
-txp,power_mw,155.98
+txp,power_mw,156.32
 txp,setup_slack_ns,0
 txp,synth_cells,38466
-txp,timed_endpoints,41928
-txp,wire_length_um,4.09224e+06
+txp,timed_endpoints,41931
+txp,wire_length_um,4.0842e+06
