@@ -106,5 +106,5 @@ signoff/txp.toml --record`` on route 10's layout took 2,144 s:
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS txp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The next commit holds that runs/signoff.csv and an empty tb/pending. Route 9's layout stays release 1.0 until a
+runs/signoff.csv now holds those figures, and tb/pending is empty. Route 9's layout stays release 1.0 until a
 clean ``make signoff`` of that commit gives SIGNOFF PASS, and no such run has been made yet.
