@@ -14,7 +14,8 @@ northeast corner.
 ## Status
 
 Release 1.0 is signed off. `make signoff` from a clean clone of commit 98607eb (run route 9, 10,821 s) gave
-`SIGNOFF PASS` on txp with 29 checks passed (frozen, rebuilt, levels and faults had nothing to judge). The txp_ihp
+`SIGNOFF PASS` on txp with 30 checks passed, the record among them (frozen, rebuilt, levels and faults had
+nothing to judge). The txp_ihp
 runs that the Makefile makes gave `SIGNOFF PARTIAL` with every check that they run passing, and every own check
 passed (`make own-checks`, inside the same `make signoff`). `signoff run signoff/txp.toml --release` on that
 layout gave `SIGNOFF PASS` as well (2,190 s), with nothing open and nothing left out.
@@ -80,9 +81,10 @@ Closed:
   locked die-area goal and checked by the plan check (ratio, keep-out against the die, frozen utilization)
 - a tie cell for every constant pin from synthesis: 61 tie nets of one load each, and the ECO split none
 - repair margins of 0.15 ns (setup) and 0.20 ns (hold) before detailed routing; hold at +0.123 ns at ff signed off
-- builds repeat: route 9's stage databases equal those of route 8 and its build B (runs/route_ninth.rst)
-- sign-off: one `make signoff` of one commit from a clean clone gave SIGNOFF PASS (route 9), and the record in
-  runs/signoff.csv holds that layout's figures
+- builds repeat: route 9's stage databases equal those of route 8 and its build B (runs/route_ninth.rst), and
+  route 10's those of run clock 1 (runs/route_tenth.rst)
+- sign-off: one `make signoff` of one commit from a clean clone gave SIGNOFF PASS (route 9), against a record
+  written on the same layout (route 8's build B); runs/signoff.csv now holds route 10's figures
 - the hand-off views with a read-back of each (`make views`, 12 checks), the integration notes and the release note
   (doc/integration.rst, doc/release.rst), from route 9
 - own measurement of clock insertion delay and skew (`make clock-latency`)
@@ -93,8 +95,8 @@ Open:
 - the ECO of route 9 (release 1.0) twinned 2 read clock roots, whose nets the delay cell at the SRAM's clock pin
   stretched to 323 and 418 um. The head gives that delay cell a feed buffer, and route 10's ECO twinned nothing.
 - the ring_clk insertion delay is 5.20 ns at ss (mean) in release 1.0 and 4.57 ns on route 10. The rest is the
-  tree's depth at ss (five buffer levels of 0.5 to 0.65 ns each), balance cells, and the clock gate with its drive
-  buffer (runs/clock_first.rst); no further cut was tried.
+  tree's depth at ss (the root and four levels of clkbuf_16, 0.5 to 0.9 ns each on route 8), balance cells, and
+  the clock gate with its drive buffer (runs/clock_first.rst); no further cut was tried.
 - density rules are not checked by the sign-off deck; the SRAMs have a typical timing view only, so their timing
   and power are estimates; the IHP level has no layout
 
