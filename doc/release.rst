@@ -6,8 +6,8 @@ Release 1.0 is the routed sky130 block of run route 9, built by ``make signoff``
 the release run of the sign-off (``signoff run signoff/txp.toml --release``) on the same layout gave SIGNOFF PASS
 with nothing open. The release run read the layout ``build/txp/final.gds`` with the SHA-256 sum
 f0b0d33a356e8dfcbc16c8ce30a506b177b6646087f0a19b18ddd1965527e734. A rebuild writes the same GDS but for the
-creation dates in the library and cell headers, so its sum differs; the GDS of route 8's build B differed from it in those
-2,688 bytes alone.
+creation dates in the library and cell headers, so its sum differs. The GDS of route 8's build B differed from it
+in those 2,688 bytes alone.
 
 Contents
 --------
