@@ -4,8 +4,8 @@ Model check of the transit path
 Ring-out has four sources: the cut-through bypass, the primary queue, the
 secondary queue and the add port with its class A and class B/C staging
 groups. The rules that keep them apart and in order are the hard part of
-txp_ingress, txp_queue and txp_egress, and we checked them with two Murphi
-models. The message model checks the protocol
+txp_ingress, txp_queue and txp_egress, and two Murphi models check them.
+The message model checks the protocol
 between the units with every step interleaved freely. The pipeline model
 checks the same rules cycle by cycle, with the registers, latencies and
 arbiter table of the plan. Both models now pass with the rules of the

@@ -5,7 +5,7 @@ Runs: ``make place`` at 8 threads. Run place 4 is commit e1d282d (36,808 cells a
 commit 55d8f72 (38,512 cells, GROUP_ENTRIES 32) with the north pins split over three channels and soft blockages
 over the macro channels, both committed with this record. The die is unchanged (3,110.52 x 1,952.96 um). Timing is
 at ss_100C_1v60 with ideal clocks, 5% derates and scan flops in place, with scan_en and scan_mode relaxed as in the
-later stages. Placement now repairs setup on the placement estimate; the figure we hold to the target is the one
+later stages. Placement now repairs setup on the placement estimate; the figure held to the target is the one
 on the global-routing estimate that follows, with no repair on it.
 
 .. list-table::

@@ -31,7 +31,7 @@ The route stage logs agree, slack figures included, up to the antenna repair:
     [INFO GRT-0012] Found 225 antenna violations.      (development build)
     [INFO GRT-0012] Found 232 antenna violations.      (release build)
 
-We took the multi-threaded antenna repair for the cause and put it on one thread. Two runs of the global-routing
+The multi-threaded antenna repair was taken for the cause and put on one thread. Two runs of the global-routing
 part of the route stage from the clock tree database of run route 3 then gave the same log, the same DEF
 (md5 cc73b6c3...) and the same route guides (md5 2a77a2aa...). Both runs read the same database file, which hid
 the real cause.

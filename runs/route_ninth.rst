@@ -9,8 +9,8 @@ Record on route 8's build B
 
 Run route 8's build B (runs/route_eighth.rst) had the ECO of commit 2aa8622 on route 8's routed database and gave
 SIGNOFF OPEN with only the record open: runs/signoff.csv then held route 7's figures, and the excepted endpoints
-(6,906 against 6,850) must match exactly. We emptied tb/pending in that build's checkout and ran ``signoff run
-signoff/txp.toml --record`` on its layout (2,094 s):
+(6,906 against 6,850) must match exactly. With tb/pending emptied in that build's checkout, ``signoff run
+signoff/txp.toml --record`` ran on its layout (2,094 s):
 
 .. code-block:: text
 

@@ -8,7 +8,7 @@ Its placement is run "place 6".
 Cause of the clock misses of run route 2
 ----------------------------------------
 
-We read the clock paths of run route 2's final database with sign-off's ss parasitics. The latest port registers
+The clock paths of run route 2's final database were read with sign-off's ss parasitics. The latest port registers
 (group table entries, 6.24 ns against a mean of 4.6 ns) hang from two leaf nets of the tree builder's H-tree,
 clknet_4_4 and clknet_4_5, each with 16 or 17 cluster cells:
 
