@@ -193,7 +193,7 @@ cross between the clocks:
   pins on ``apb_clk`` and 45 on ``ring_clk``. ``scan_en`` selects SCD in every flop, so D is not sampled in shift.
 
 The setup and hold checks on D of the kit's scan flops carry no ``when`` condition in the Liberty, so OpenSTA keeps
-them with SCE held at 1 by case analysis. We confirmed this on the layout: with no hold exception between the
+them with SCE held at 1 by case analysis. A run on the layout shows it: with no hold exception between the
 clocks, the 45 D pins on ``ring_clk`` miss hold by up to 2.71 ns at ss and 1.08 ns at ff (``u_apb.req_addr[10]``),
 because the ``ring_clk`` tree reaches the request registers 3.5 ns after the ``apb_clk`` tree reaches the held
 request at ss. The 35 D pins on ``apb_clk`` meet hold by 3.73 ns at ss and 1.26 ns at ff. The shift constraints
@@ -205,7 +205,7 @@ keeps both checks.
 In scan mode the reset ports reach every flop past the synchronizers. Sign-off judges that path as a test bypass
 in shift, and the tester holds both resets inactive while it shifts.
 
-We timed the layout of run route 3 after its ECO in shift with OpenSTA, one corner per session, with the sign-off
+The layout of run route 3 after its ECO was timed in shift with OpenSTA, one corner per session, with the sign-off
 parasitics. "Before" is the shift file that run route 3 signed off with, which kept the functional bound and no
 hold check between the clocks, and "after" is the present file. Each crossing is timed in two parts, from the
 launching flop to the latch on one clock, and from the latch's opening edge to the next flop across the clocks.
@@ -283,16 +283,17 @@ Exception coverage
 Sign-off reports 6,948 excepted endpoints of 41,259 timed endpoints for run route 3 after its ECO, with the
 constraints it was signed off with. For each path exception on its own, in each mode and at the slow corner,
 sign-off counts the endpoints that have a setup or hold path matching the exception's ``-from``, ``-through`` and
-``-to``, with the delay bounds applied and the false paths not yet. It then adds the counts over exceptions and modes. An endpoint
-that carries both a ``set_max_delay`` and its ``set_false_path -hold`` therefore counts twice, and case analysis
-does not count. The timed endpoints are the distinct setup endpoints of each mode, 20,599 in func and 20,660 in
+``-to``, with the delay bounds applied and the false paths not yet. It then adds the counts over exceptions and
+modes. An endpoint that carries both a ``set_max_delay`` and its ``set_false_path -hold`` therefore counts twice,
+and case analysis does not count. The timed endpoints are the distinct setup endpoints of each mode, 20,599 in func and 20,660 in
 shift, added over the two modes.
 
-We counted the endpoints in the same way with OpenSTA on that layout at ss, each exception alone in a session
-that held the false paths back, and got the sign-off figures exactly. The early sign-off run on the same layout
+The endpoints were counted in the same way with OpenSTA on that layout at ss, each exception alone in a session
+that held the false paths back, and the counts equal the sign-off figures. The early sign-off run on the same layout
 with the present constraints reports 6,864 excepted endpoints and 14 exceptions, as in the column "now". On the
 signed-off layout of run route 9 the full sign-off reports 6,906 excepted endpoints of 41,928 timed endpoints with
-the same 14 exceptions. The count by exception was not taken again on that layout.
+the same 14 exceptions, and on that of run route 11 (release 1.1) 6,912 of 41,931. The count by exception was not
+taken again on those layouts.
 
 .. list-table::
    :header-rows: 1
@@ -365,5 +366,6 @@ The early sign-off run (constraints, exceptions and lock, in both modes at all t
 synthesized netlist and on the floorplanned database with its taps. It also passes on the layout of run route 3
 after its ECO with the present shift constraints (lock was not compared there). The crossing and structure checks
 pass on the synthesized netlist in both modes, apart from the scan ports, which are stitched only in the layout.
-The shift figures above come from our own OpenSTA sessions on that layout. A whole sign-off run with the present
-shift constraints has not been made yet.
+The shift figures above come from the project's own OpenSTA sessions on that layout. The full sign-off runs of
+run route 9 and run route 11 timed both modes with the present shift constraints at every corner, and setup and
+hold passed in shift as in func (hold +0.144 ns at ff on route 11).

@@ -2,11 +2,11 @@ Santol-TXP integration notes
 ============================
 
 The chip holds two Santol-TXP blocks, one for each ringlet. Each is a flat hard block on sky130 (sky130_fd_sc_hd)
-with nine SRAM macros inside, handed to chip integration as release 1.0. These notes give what the chip team needs
+with nine SRAM macros inside, handed to chip integration as release 1.1. These notes give what the chip team needs
 to place, connect, time and verify both instances from the views alone. What the block does at its ports and
 registers is specified in the Santol-TXP interface.
 
-Every figure measured on the layout comes from run route 9, commit 98607eb built by ``make signoff`` from a clean
+Every figure measured on the layout comes from run route 11, commit c04becf built by ``make signoff`` from a clean
 clone, which gave SIGNOFF PASS. Figures that rest on the SRAM macros' typical view or on the specification's count
 of 8 mW a macro are marked as estimates.
 
@@ -151,7 +151,7 @@ side by side or stacked, with the client below each, or the first block R0 above
 it, so that the client sits between the two add and drop rows.
 
 The abstract carries no SYMMETRY statement. Where the chip's tools read that as R0 only, an MX instance needs
-``SYMMETRY X`` added to the abstract. We have not placed a mirrored instance ourselves.
+``SYMMETRY X`` added to the abstract. No mirrored instance has been placed and checked in this project.
 
 Power grid
 ----------
@@ -216,11 +216,11 @@ parasitics.
    * - part
      - power per block
    * - total
-     - 156.0 mW, an estimate
+     - 156.3 mW, an estimate
    * - SRAM macros
      - 106.5 mW, an estimate that rests on the macros' Liberty and the specification's 8 mW a macro
    * - clock tree
-     - 20.2 mW
+     - 20.5 mW
    * - leakage
      - 0.13 mW
 
@@ -247,20 +247,20 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 4.946
-     - 5.202
-     - 5.440
-     - 0.494
+     - 4.303
+     - 4.573
+     - 4.791
+     - 0.489
    * - tt, 25 C, 1.80 V
-     - 2.758
-     - 2.903
-     - 3.078
-     - 0.319
+     - 2.401
+     - 2.555
+     - 2.719
+     - 0.318
    * - ff, -40 C, 1.95 V
-     - 1.793
-     - 1.893
-     - 2.012
-     - 0.219
+     - 1.569
+     - 1.674
+     - 1.799
+     - 0.230
 
 .. list-table:: ``apb_clk`` at the registers, ns
    :header-rows: 1
@@ -271,33 +271,33 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 1.624
-     - 1.754
-     - 1.883
-     - 0.260
+     - 1.506
+     - 1.629
+     - 1.741
+     - 0.235
    * - tt, 25 C, 1.80 V
-     - 0.911
-     - 0.974
-     - 1.027
-     - 0.115
+     - 0.840
+     - 0.898
+     - 0.939
+     - 0.098
    * - ff, -40 C, 1.95 V
-     - 0.608
-     - 0.647
-     - 0.673
-     - 0.065
+     - 0.562
+     - 0.597
+     - 0.619
+     - 0.057
 
 The same report lists the SRAM clock pins separately. They are internal to the block and the chip needs nothing
-from them. The ``ring_clk`` registers on port paths lie within 0.19 ns of the mean at ss, 0.15 ns at tt and
-0.10 ns at ff, and the ``apb_clk`` ones within 0.12, 0.05 and 0.03 ns (sign-off's clocks check). The block has
+from them. The ``ring_clk`` registers on port paths lie within 0.20 ns of the mean at ss, 0.15 ns at tt and
+0.10 ns at ff, and the ``apb_clk`` ones within 0.11, 0.04 and 0.02 ns (sign-off's clocks check). The block has
 already absorbed these offsets in its port timing.
 
 The port budgets below count from the mean arrival, not from the clock pin. The chip tree must therefore treat each
 block clock pin as a sink that already carries the block's mean insertion delay, and deliver the clock to that pin
 earlier than to its own registers on the other side of the ports by that amount, so that both sides see the same
 edge. The block's insertion delay changes from ss to ff by its own ratio, which the chip tree's delay need not
-follow, so the chip must time the ports at every corner. What the two trees differ by at a corner comes out of the port budget for setup and out
-of the 0 ns minimum for hold. In scan shift the chip must deliver ``ring_clk`` and ``apb_clk`` to the block's pins in
-phase. The block's lockup latches take the offset between its own two trees.
+follow, so the chip must time the ports at every corner. What the two trees differ by at a corner comes out of the
+port budget for setup and out of the 0 ns minimum for hold. In scan shift the chip must deliver ``ring_clk`` and
+``apb_clk`` to the block's pins in phase. The block's lockup latches take the offset between its own two trees.
 
 Port budgets
 ------------

@@ -1,13 +1,19 @@
-Santol-TXP release 1.0
+Santol-TXP release 1.1
 ======================
 
-Release 1.0 is the routed sky130 block of run route 9, built by ``make signoff`` from a clean clone of commit
-98607eb, with its views for chip integration and the IHP reference netlist. That run gave SIGNOFF PASS on txp, and
+Release 1.1 is the routed sky130 block of run route 11, built by ``make signoff`` from a clean clone of commit
+c04becf, with its views for chip integration and the IHP reference netlist. That run gave SIGNOFF PASS on txp, and
 the release run of the sign-off (``signoff run signoff/txp.toml --release``) on the same layout gave SIGNOFF PASS
 with nothing open. The release run read the layout ``build/txp/final.gds`` with the SHA-256 sum
-f0b0d33a356e8dfcbc16c8ce30a506b177b6646087f0a19b18ddd1965527e734. A rebuild writes the same GDS but for the
-creation dates in the library and cell headers, so its sum differs. The GDS of route 8's build B differed from it
-in those 2,688 bytes alone.
+6bf16fbd035f8f6df8acd1c26231bdb3d6de4655b4f9718d23284c64baf83365. A rebuild writes the same GDS but for the
+creation dates in the library and cell headers, so its sum differs. The GDS of run route 10 differed from it in
+those 2,688 bytes alone.
+
+Release 1.1 replaces release 1.0 (run route 9, commit 98607eb). Its clock tree stage places each clock's root
+buffer at its pin and gives each SRAM read clock delay cell a feed buffer of its own (runs/clock_first.rst): the
+mean ring_clk insertion delay at ss fell from 5.202 to 4.573 ns, the ECO gave no clock buffer a twin, and the worst
+clock pin at tt fell from 131.5 to 113.5 ps. The ports, pins, outline, views and their formats are as in
+release 1.0.
 
 Contents
 --------
@@ -56,11 +62,9 @@ Rebuilding
     make signoff       # the same, then sign-off at both levels and the own checks
     make clock-latency # insertion delay and skew at ss, tt and ff on the final layout
 
-The stages up to placement run at 8 threads and the later ones at a fixed 6. The databases of route 9 equal those
-of run route 8 (commit c4b789d, whose flow differs only in the ECO) at every stage up to detailed routing, and its
-final database equals that of route 8's build B, which ran the ECO of 98607eb (runs/route_ninth.rst). A rebuild of
-98607eb therefore gives the released layout. Later commits change the clock tree stage, so they give another
-layout.
+The stages up to placement run at 8 threads and the later ones at a fixed 6. The databases of route 11 equal those
+of run route 10 (commit 397fbc2, with the same flow) at every stage (runs/route_eleventh.rst), so a rebuild of
+c04becf gives the released layout. Later commits that change the flow give another layout.
 
 Known limits
 ------------
@@ -70,6 +74,5 @@ Known limits
 - Density rules are not checked by the sign-off deck, and the block has no metal fill.
 - LVS compares the block with the SRAMs as black boxes.
 - The IHP reference has no layout.
-- The ring_clk insertion delay is 5.2 ns at ss (mean), which the chip tree must match (integration notes, Clocks).
-- The ECO gave two read clock roots a twin, since their routed nets reached 0.20 ns of clock slew at ss. The worst
-  clock pin is at 131.5 ps at tt, against 150 ps.
+- The ring_clk insertion delay is 4.57 ns at ss (mean), which the chip tree must match (integration notes,
+  Clocks).

@@ -17,8 +17,8 @@ asserted once, since a netlist starts from a random state.
 The bench class never writes a block input itself. At each falling edge a process in the ``txp_tb`` module runs the
 class's step, which samples the outputs and computes the next input values, applies those values with nonblocking
 assignments and then advances a step counter on which the tests wait. Resets are requested by the tests and applied
-the same way, and the bench judges reset by the level it requested. We drive this way because Verilator 5.046 did not
-pass a write through the virtual interface on to the latch of the IHP clock gate behind ``add_valid``
+the same way, and the bench judges reset by the level it requested. The bench drives this way because Verilator
+5.046 did not pass a write through the virtual interface on to the latch of the IHP clock gate behind ``add_valid``
 (``u_add.u_input_gate``) within the same time step, so an add word was not loaded and 10 of the 12 runs failed on the
 IHP build. The stimulus is unchanged by the rework. The port traces of the RTL runs are identical before and after it,
 except in reset_apb and reset_both after a reset that changes exactly on an APB clock edge, where the block now sees
@@ -384,9 +384,11 @@ fail once on a damaged input, named in the table.
 
 The damaged inputs were copies under a build folder; the committed files were not changed for them. On the
 layout of run route 7 every own check passed again inside its ``make signoff``, with the SRAM latch margin at
-0.165 ns (fast) and utilization at 47.0% (runs/route_seventh.rst). On the layout of run route 8 (commit c4b789d) they
-passed again, with the SRAM latch margin at 0.152 ns (fast) and utilization at 46.9% (runs/route_eighth.rst), and so
-they did on the signed-off layout of run route 9 (commit 98607eb), with the same figures (runs/route_ninth.rst).
+0.165 ns (fast) and utilization at 47.0% (runs/route_seventh.rst). On the layout of run route 8 (commit c4b789d)
+they passed again, with the SRAM latch margin at 0.152 ns (fast) and utilization at 46.9% (runs/route_eighth.rst),
+and so they did on the signed-off layout of run route 9 (commit 98607eb), with the same figures
+(runs/route_ninth.rst). On that of run route 11 (commit c04becf, release 1.1) they passed with the SRAM latch
+margin at 0.164 ns (fast) and utilization at 46.9% (runs/route_eleventh.rst).
 
 Known weaknesses
 ----------------

@@ -277,6 +277,46 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (KLayout deck)
      - 46.9% (plan check)
      - route_tenth.rst
+   * - route 11
+     - c04becf
+     - ``make signoff`` from a clean clone: SIGNOFF PASS, 30 checks passed with the record; release 1.1
+     - met (read latches at 0.000)
+     - 0
+     - +0.144
+     - 0
+     - 0 (KLayout deck)
+     - 46.9% (plan check)
+     - route_eleventh.rst
+   * - release on route 11
+     - c04becf
+     - ``signoff run --release`` on route 11's layout: SIGNOFF PASS, nothing left out
+     - met (read latches at 0.000)
+     - 0
+     - +0.144
+     - 0
+     - 0 (KLayout deck)
+     - 46.9% (plan check)
+     - route_eleventh.rst
+   * - clock 2
+     - 5a00b12 (clock tree stage, branch tree-branches)
+     - clock tree and global routing on route 10's placement, outside make
+     - -0.50 at global routing, before its repair
+     - -0.97
+     - +0.17 (global routing, after repair)
+     - 0
+     - -
+     - 45% (report_design_area)
+     - clock_second.rst
+   * - route 12
+     - 5a00b12 (branch tree-branches)
+     - ``make signoff`` from a clean clone: SIGNOFF FAIL, only the record failed (excepted endpoints)
+     - met (read latches at 0.000)
+     - 0
+     - +0.149
+     - 0
+     - 0 (KLayout deck)
+     - 46.9% (plan check)
+     - clock_second.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven

@@ -7,18 +7,18 @@ reference.
 
 ![Routed block, SRAM rows north and south of the spine, keep-out at the northeast corner](doc/route.png)
 
-The picture is the final layout of run "route 9" (runs/route_ninth.rst), drawn by flow/backend_layout.py in
+The picture is the final layout of run "route 11" (runs/route_eleventh.rst), drawn by flow/backend_layout.py in
 `make finish`: the SRAM rows north and south, the descriptor SRAM in the spine and the empty keep-out at the
 northeast corner.
 
 ## Status
 
-Release 1.0 is signed off. `make signoff` from a clean clone of commit 98607eb (run route 9, 10,821 s) gave
+Release 1.1 is signed off. `make signoff` from a clean clone of commit c04becf (run route 11, 10,711 s) gave
 `SIGNOFF PASS` on txp with 30 checks passed, the record among them (frozen, rebuilt, levels and faults had
-nothing to judge). The txp_ihp
-runs that the Makefile makes gave `SIGNOFF PARTIAL` with every check that they run passing, and every own check
-passed (`make own-checks`, inside the same `make signoff`). `signoff run signoff/txp.toml --release` on that
-layout gave `SIGNOFF PASS` as well (2,190 s), with nothing open and nothing left out.
+nothing to judge). The txp_ihp runs that the Makefile makes gave `SIGNOFF PARTIAL` with every check that they run
+passing, and every own check passed (`make own-checks`, inside the same `make signoff`). `signoff run
+signoff/txp.toml --release` on that layout gave `SIGNOFF PASS` as well (1,993 s), with nothing open and nothing
+left out. Route 11's stage databases equal those of run route 10, which built the same flow from commit 397fbc2.
 
 The IHP level is a synthesized reference with no layout. Its sign-off is the netlist checks (lock, design, bench
 and size), the early run on its netlist and the own check of its setup timing at slow_1p08V_125C.
@@ -26,44 +26,40 @@ and size), the early run on its netlist and the own check of its setup timing at
 DRC is the kit's KLayout deck with density not checked. LVS treats the SRAMs as black boxes. The SRAMs have a
 typical timing view only, so their timing at ss and ff, the power and the IR drop are estimates.
 
-The commits after 98607eb change the clock tree stage: each clock's root buffer is placed at its pin, and the read
-clock delay cells get a feed buffer of their own (run clock 1). `make signoff` of commit 397fbc2 from a clean clone
-(run route 10, 10,679 s) gave `SIGNOFF OPEN` with only the record open, since its excepted endpoints (6,912) differ
-from route 9's (6,906). Its ECO twinned no clock buffer, the worst clock pin was at 113.5 ps at tt, and the mean
-ring_clk insertion delay at ss fell from 5.20 to 4.57 ns. A run with `--record` on route 10's layout gave `SIGNOFF
-PASS` and wrote runs/signoff.csv at the head. No `make signoff` of the head has been run yet, so the head is not
-signed off, and release 1.0 stays route 9's layout.
+The commits after c04becf change documents and run records only, none of the flow's inputs, so a build of the
+head gives release 1.1's layout; no `make signoff` of the head itself has been run. A trial of the clock tree
+stage is kept apart on the branch tree-branches (run clock 2, below under Open).
 
 ## Targets and results
 
-Figures are those of run route 9 (commit 98607eb, `make signoff` from a clean clone) unless the row names another
-run.
+Figures are those of run route 11 (commit c04becf, `make signoff` from a clean clone, release 1.1) unless the row
+names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ring clock, setup at ss 100 C 1.60 V | 80 MHz (12.5 ns), 375 ps uncertainty | met in func and shift; 0.000 ns only on the SRAM read latches, which borrow time | route 9 |
-| hold at ff -40 C 1.95 V | 50 ps uncertainty | +0.123 ns, func and shift | route 9 |
-| APB clock | 50 MHz, asynchronous, 600 ps uncertainty | met (sign-off's slack check, func and shift) | route 9 |
-| scan shift | 25 MHz on both clocks | shift mode met at ss and ff, chain crossings timed for hold | route 9 |
-| port budgets | ring-in 5.0 ns, add 5.6 ns, ring-out 6.25 ns, drop 5.6 ns, APB 9 ns | sdc and slack checks pass; port registers within 0.190 ns of the mean clock arrival at ss (at most 0.5) | route 9 |
-| cut-through latency | at most 8 cycles | 6 cycles | bench workload, route 9 |
-| throughput | one 16-byte word a cycle on every port | ring-out 1.0 word a cycle over the saturated windows and with 2-word frames; ring-in driven back-to-back with every word checked; drop compared in every cycle | bench, route 9 |
-| scan chains | 8, within 5% | 8 chains of 994 and 995 flops (0.10%), shift simulation passes | route 9 |
-| outline | 1.6:1, long side east-west, 46% at RTL freeze | die 3,159.74 x 1,974.72 um (1.6001:1, 6,239,602 um2); 45.93% at freeze, 46.9% routed | route 9 |
-| keep-out | northeast square, a quarter of the block height, only met5 | 495.04 um square from the die's corner (0.2507 of the height); no cell, pin or wire below met5 in it | route 9 |
-| pin sides | ring-in west, ring-out east below the keep-out, add and drop south in client order, APB and clocks north | all pins on their sides and in order | route 9 |
-| layers | signals met1 to met4, grid met4 and met5 | as specified | route 9 |
-| static IR drop | 3% per rail | 0.80% on VDD (14.3 mV), 0.77% on VSS (13.8 mV), an estimate (SRAM power) | route 9 |
-| cells | about 36,000 | 38,466 synthesized; 36,696 logic cells by sign-off's count (buffers and ties aside) | route 9 |
-| DRC, LVS | clean | 0 markers (KLayout deck, density not checked); LVS clean with the SRAMs as black boxes | route 9 |
-| clock-pin slew at tt | 150 ps | worst 131.5 ps, none of 8,227 pins over; the ECO twinned 2 read clock roots (route 10: 113.5 ps, no twin) | route 9 |
-| slew and capacitance | Liberty and SDC limits | no pin over at ss, tt or ff (worst slew 1.411 ns at ss against 1.5) | route 9 |
-| antenna | none | 0 nets over the ratio | route 9 |
-| power, workload run | not specified | 156.0 mW, an estimate (it counts 8 mW for each SRAM) | route 9 |
-| IHP synthesis | no unmapped cell | 0 | route 9 |
-| IHP post-synthesis setup at 1.08 V 125 C | met | +4.873 ns | route 9 |
-| sky130 and IHP traces on the throughput run | identical | 9,611 cycles compared, 0 differ (final sky130 netlist against the IHP netlist) | route 9 |
-| ring_clk insertion delay (not specified) | - | 4.946 to 5.440 ns at ss, mean 5.202 ns; 1.793 to 2.012 ns at ff (`make clock-latency`); route 10: mean 4.573 ns at ss | route 9 |
+| ring clock, setup at ss 100 C 1.60 V | 80 MHz (12.5 ns), 375 ps uncertainty | met in func and shift; 0.000 ns only on the SRAM read latches, which borrow time | route 11 |
+| hold at ff -40 C 1.95 V | 50 ps uncertainty | +0.144 ns, func and shift | route 11 |
+| APB clock | 50 MHz, asynchronous, 600 ps uncertainty | met (sign-off's slack check, func and shift) | route 11 |
+| scan shift | 25 MHz on both clocks | shift mode met at ss and ff, chain crossings timed for hold | route 11 |
+| port budgets | ring-in 5.0 ns, add 5.6 ns, ring-out 6.25 ns, drop 5.6 ns, APB 9 ns | sdc and slack checks pass; port registers within 0.197 ns of the mean clock arrival at ss (at most 0.5) | route 11 |
+| cut-through latency | at most 8 cycles | 6 cycles | bench workload, route 11 |
+| throughput | one 16-byte word a cycle on every port | ring-out 1.0 word a cycle over the saturated windows and with 2-word frames; ring-in driven back-to-back with every word checked; drop compared in every cycle | bench, route 11 |
+| scan chains | 8, within 5% | 8 chains of 994 and 995 flops (0.10%), shift simulation passes | route 11 |
+| outline | 1.6:1, long side east-west, 46% at RTL freeze | die 3,159.74 x 1,974.72 um (1.6001:1, 6,239,602 um2); 45.93% at freeze, 46.9% routed | route 11 |
+| keep-out | northeast square, a quarter of the block height, only met5 | 495.04 um square from the die's corner (0.2507 of the height); no cell, pin or wire below met5 in it | route 11 |
+| pin sides | ring-in west, ring-out east below the keep-out, add and drop south in client order, APB and clocks north | all pins on their sides and in order | route 11 |
+| layers | signals met1 to met4, grid met4 and met5 | as specified | route 11 |
+| static IR drop | 3% per rail | 0.80% on VDD (14.3 mV), 0.77% on VSS (13.8 mV), an estimate (SRAM power) | route 11 |
+| cells | about 36,000 | 38,466 synthesized; 36,696 logic cells by sign-off's count (buffers and ties aside) | route 11 |
+| DRC, LVS | clean | 0 markers (KLayout deck, density not checked); LVS clean with the SRAMs as black boxes | route 11 |
+| clock-pin slew at tt | 150 ps | worst 113.5 ps, none of 8,227 pins over; the ECO twinned no clock buffer | route 11 |
+| slew and capacitance | Liberty and SDC limits | no pin over at ss, tt or ff (worst slew 1.340 ns at ss against 1.5) | route 11 |
+| antenna | none | 0 nets over the ratio | route 11 |
+| power, workload run | not specified | 156.3 mW, an estimate (it counts 8 mW for each SRAM) | route 11 |
+| IHP synthesis | no unmapped cell | 0 | route 11 |
+| IHP post-synthesis setup at 1.08 V 125 C | met | +4.873 ns | route 11 |
+| sky130 and IHP traces on the throughput run | identical | 9,611 cycles compared, 0 differ (final sky130 netlist against the IHP netlist) | route 11 |
+| ring_clk insertion delay (not specified) | - | 4.303 to 4.791 ns at ss, mean 4.573 ns; 1.569 to 1.799 ns at ff (`make clock-latency`) | route 11 |
 
 Testbench (`signoff run signoff/txp.toml --only design,bench,mutants,coverage`, commit 55d8f72): 12 runs pass on
 the RTL, including the model check's ten directed tests, the add-offset sweep and the band-table case; mutants 30 of
@@ -80,27 +76,29 @@ Closed:
 - the outline at 1.6:1 on the die, with the keep-out a quarter of the die height from its corner, held to the
   locked die-area goal and checked by the plan check (ratio, keep-out against the die, frozen utilization)
 - a tie cell for every constant pin from synthesis: 61 tie nets of one load each, and the ECO split none
-- repair margins of 0.15 ns (setup) and 0.20 ns (hold) before detailed routing; hold at +0.123 ns at ff signed off
-- builds repeat: route 9's stage databases equal those of route 8 and its build B (runs/route_ninth.rst), and
-  route 10's those of run clock 1 (runs/route_tenth.rst)
-- sign-off: one `make signoff` of one commit from a clean clone gave SIGNOFF PASS (route 9), against a record
-  written on the same layout (route 8's build B); runs/signoff.csv now holds route 10's figures
-- the hand-off views with a read-back of each (`make views`, 12 checks), the integration notes and the release note
-  (doc/integration.rst, doc/release.rst), from route 9
+- repair margins of 0.15 ns (setup) and 0.20 ns (hold) before detailed routing; hold at +0.144 ns at ff signed off
+- clock-pin slew met in the clock tree stage: the ECO of route 11 twinned no clock buffer, worst pin 113.5 ps at tt
+- builds repeat: route 11's 14 stage databases equal route 10's (runs/route_eleventh.rst), as route 9's equalled
+  route 8's and its build B's
+- sign-off: one `make signoff` of one commit from a clean clone gave SIGNOFF PASS (route 11, c04becf), against a
+  record written on the same layout (route 10's)
+- release 1.1: the hand-off views with a read-back of each (`make views`, 12 checks), the integration notes and the
+  release note (doc/integration.rst, doc/release.rst), from route 11
 - own measurement of clock insertion delay and skew (`make clock-latency`)
 
 Open:
-- the head is not signed off. Route 10's layout has its record in runs/signoff.csv, and a clean `make signoff` of
-  the head must now give SIGNOFF PASS before it replaces release 1.0.
-- the ECO of route 9 (release 1.0) twinned 2 read clock roots, whose nets the delay cell at the SRAM's clock pin
-  stretched to 323 and 418 um. The head gives that delay cell a feed buffer, and route 10's ECO twinned nothing.
-- the ring_clk insertion delay is 5.20 ns at ss (mean) in release 1.0 and 4.57 ns on route 10. The rest is the
-  tree's depth at ss (the root and four levels of clkbuf_16, 0.5 to 0.9 ns each on route 8), balance cells, and
-  the clock gate with its drive buffer (runs/clock_first.rst); no further cut was tried.
+- the ring_clk insertion delay of release 1.1 is 4.57 ns at ss (mean). Run clock 2 (runs/clock_second.rst) found
+  that the tree above the cluster cells carries about 3.6 ns of it, in stages of 0.50 to 0.85 ns where a clkbuf_16
+  drives two to four long branches at once; below them come the clock gate with its drive buffer (0.67 ns) or a
+  cluster buffer (0.31 ns), and balance cells up to the latest cluster. Its change, a driver for each branch of a
+  fork (commit 5a00b12 on the branch tree-branches), gave a mean of 3.83 ns at ss in a clean `make signoff`
+  (run route 12) with every check passing but the record (excepted endpoints 6,934 against 6,912). The register
+  skew at ss grew from 0.49 to 0.64 ns there, which the balance step, judged on placement estimates, does not
+  explain in full. The change needs that look, a record and one more clean run before it joins the flow.
 - density rules are not checked by the sign-off deck; the SRAMs have a typical timing view only, so their timing
   and power are estimates; the IHP level has no layout
 
-tb/pending is empty at 98607eb and at the head.
+tb/pending is empty at c04becf and at the head.
 
 ## Use
 
@@ -131,6 +129,6 @@ in `$PDK_ROOT`. `signoff` is the project's sign-off: only its SIGNOFF PASS is si
 - doc/verification.rst: the testbench runs and known weaknesses
 - doc/constraints.rst: clocks, modes and exceptions
 - doc/integration.rst: notes for chip integration
-- doc/release.rst: what release 1.0 contains, how each view is rebuilt, its known limits
+- doc/release.rst: what release 1.1 contains, how each view is rebuilt, its known limits
 - doc/model_check.rst: the Murphi models, their findings and directed tests
 - runs/index.rst: the table of runs and their records
