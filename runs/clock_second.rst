@@ -175,12 +175,40 @@ at ff, for 0.7 mW more clock power. The skew over the ring_clk registers at ss g
 the tree stage left it at 0.30 ns. The clock paths of the two extremes on route 12's final layout at ss: the
 latest register (``u_regs.staging[22]_reg``, 4.145 ns) hangs behind three balance cells (0.70 ns), and the
 earliest (``u_add.g_group[1].g_entry[3].data[19]_reg``, 3.501 ns) behind one (0.33 ns). The balance step judges
-arrivals on the placement's wire estimates, and after routing the branches no longer agree with them as closely as
-in route 10. Balancing again on the global routing's parasitics is the likely fix; it was not tried.
+arrivals on the placement's wire estimates. Each ring_clk register's arrival at ss was read twice in OpenSTA
+sessions of the flow's own timing setup: on the clock tree database with those estimates, and on the final
+database with the extracted ss parasitics. The routed arrival less the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - registers
+     - estimate, at the end of the tree stage (ns)
+     - routed (ns)
+     - routed less estimate (ns)
+   * - route 11
+     - 7,870
+     - 4.613 to 4.936
+     - 4.303 to 4.791
+     - -0.378 to -0.048, mean -0.178, standard deviation 0.065
+   * - route 12
+     - 7,870
+     - 3.874 to 4.160
+     - 3.501 to 4.145
+     - -0.428 to +0.038, mean -0.177, standard deviation 0.103
+
+Grouped by the leaf buffer above each register, the branch of ``clkbuf_leaf_111_ring_clk`` (128 registers, the
+earliest one among them) came out 0.39 ns faster than estimated on route 12, while those of
+``clkbuf_leaf_35``, ``_43`` and ``_51`` came out as estimated. The estimate's error varies more from branch to
+branch with the branch drivers, and the balance step cannot see it. Balancing again on the global routing's
+parasitics is the likely fix; it was not tried.
 
 Why it is not in the signed-off flow
 ------------------------------------
 
 Route 12 is not signed off: its record does not match, and a record written on its layout needs one more clean
-``make signoff`` of the commit that holds it. The larger skew is not understood in full either. The change stays on
-its branch until both are done.
+``make signoff`` of the commit that holds it. ``signoff run signoff/txp.toml --record`` on route 12's layout gave
+SIGNOFF PASS with 29 checks (1,999 s), and its figures are committed on the branch as 6026d64, which no
+``make signoff`` has built yet. The larger skew is not understood in full either. The change stays on its branch
+until both are done.

@@ -94,7 +94,8 @@ Open:
   fork (commit 5a00b12 on the branch tree-branches), gave a mean of 3.83 ns at ss in a clean `make signoff`
   (run route 12) with every check passing but the record (excepted endpoints 6,934 against 6,912). The register
   skew at ss grew from 0.49 to 0.64 ns there, which the balance step, judged on placement estimates, does not
-  explain in full. The change needs that look, a record and one more clean run before it joins the flow.
+  explain in full. The branch holds a record written on route 12's layout (commit 6026d64); the change needs the
+look at the skew and one clean `make signoff` of that commit before it joins the flow.
 - density rules are not checked by the sign-off deck; the SRAMs have a typical timing view only, so their timing
   and power are estimates; the IHP level has no layout
 
