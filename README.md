@@ -93,9 +93,10 @@ Open:
   cluster buffer (0.31 ns), and balance cells up to the latest cluster. Its change, a driver for each branch of a
   fork (commit 5a00b12 on the branch tree-branches), gave a mean of 3.83 ns at ss in a clean `make signoff`
   (run route 12) with every check passing but the record (excepted endpoints 6,934 against 6,912). The register
-  skew at ss grew from 0.49 to 0.64 ns there, which the balance step, judged on placement estimates, does not
-  explain in full. The branch holds a record written on route 12's layout (commit 6026d64); the change needs the
-look at the skew and one clean `make signoff` of that commit before it joins the flow.
+  skew at ss grew from 0.49 to 0.64 ns there: the routed arrivals depart from the placement estimates, on which
+  the balance step judges, by more from branch to branch (standard deviation 0.103 ns against 0.065). The branch
+  holds a record written on route 12's layout (commit 6026d64); the change needs a balance that sees the routed
+  tree, and one clean `make signoff`, before it joins the flow.
 - density rules are not checked by the sign-off deck; the SRAMs have a typical timing view only, so their timing
   and power are estimates; the IHP level has no layout
 
