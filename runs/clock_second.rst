@@ -202,7 +202,8 @@ Grouped by the leaf buffer above each register, the branch of ``clkbuf_leaf_111_
 earliest one among them) came out 0.39 ns faster than estimated on route 12, while those of
 ``clkbuf_leaf_35``, ``_43`` and ``_51`` came out as estimated. The estimate's error varies more from branch to
 branch with the branch drivers, and the balance step cannot see it. Balancing again on the global routing's
-parasitics is the likely fix; it was not tried.
+parasitics did not converge in run route 2, since each round of delay cells moved the routes that it was measured
+on (flow/route.tcl), and no other way was tried here.
 
 Why it is not in the signed-off flow
 ------------------------------------

@@ -96,7 +96,8 @@ Open:
   skew at ss grew from 0.49 to 0.64 ns there: the routed arrivals depart from the placement estimates, on which
   the balance step judges, by more from branch to branch (standard deviation 0.103 ns against 0.065). The branch
   holds a record written on route 12's layout (commit 6026d64); the change needs a balance that sees the routed
-  tree, and one clean `make signoff`, before it joins the flow.
+  tree (balancing again after global routing did not converge in run route 2), and one clean `make signoff`,
+  before it joins the flow.
 - density rules are not checked by the sign-off deck; the SRAMs have a typical timing view only, so their timing
   and power are estimates; the IHP level has no layout
 
