@@ -268,7 +268,8 @@ Transit queues and admission
 
 A frame for ring-out goes through the cut-through bypass or through a queue. Classes A0 and A1 use the primary queue
 (256 words), classes B and C the secondary queue (512 words). The bypass is taken only when both queues and the
-words in flight to and from them are empty and no add frame is eligible or in progress. A frame for a queue is
+words in flight to and from them are empty, no add frame is eligible or in progress, and bypass_disable in CONTROL
+is 0. A frame for a queue is
 admitted only if the queue's free space covers a 101-word frame and the words in flight. Otherwise it is discarded
 and counted by full_primary or full_secondary. A copy frame that is not admitted is still delivered on drop.
 
@@ -319,6 +320,10 @@ count nothing in legal operation.
 
 A bypass frame leaves as soon as it arrives, and an add frame starts only after the last word of every bypass frame
 has left. The cut-through latency is 6 cycles: ``rin_start`` sampled at edge 0 gives ``rout_start`` after edge 6.
+
+With bypass_disable at 1, every transit frame goes to its queue by its class. A frame that enters an empty queue
+while ring-out is idle leaves as early as through the bypass (``rout_start`` after edge 6), since the queue forwards
+it from its write stage. Otherwise its first word waits for the frames ahead of it, as any queued frame does.
 
 Frames keep their order within each of these streams: primary queue, secondary queue, add class A, add classes B and
 C. A bypass frame never passes an earlier transit frame. The order between streams is the arbiter's, so a primary
@@ -380,8 +385,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x54585001
-     - block identifier
+     - 0x54585002
+     - block identifier (release 1.1 reads 0x54585001)
    * - 0x004
      - STATION_LO
      - RW
@@ -392,6 +397,11 @@ Registers
      - RW
      - 0
      - bits 15:0 are station address bits 47:32
+   * - 0x00C
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 bypass_disable
    * - 0x010
      - THRESH_LOW
      - RW
@@ -437,6 +447,21 @@ Unused bits read as 0. A 48-bit value is written low half first: a write to STAT
 one shared staging register, and the following write to STATION_HI or GROUP_HI[i] applies both halves together. A
 read of a low half returns the applied value. GROUP entries exist for i below GROUP_ENTRIES. Threshold values are
 stored as written and clamped where they are used.
+
+While bypass_disable is 1, no frame is sent through the cut-through bypass. A write to CONTROL is applied in the ring
+domain at one ``ring_clk`` edge inside the access, and each frame is routed by the value that its header finds in the
+verdict stage. A frame takes one path from its first word to its last, so a frame already committed to the bypass
+completes through it, and a queued frame stays in its queue. For a write that changes the bit:
+
+- a frame whose ``rin_start`` is sampled before the ``apb_clk`` edge that starts the access (``apb_psel`` high,
+  ``apb_penable`` low) is routed by the old value;
+- a frame whose ``rin_start`` is sampled after the ``apb_clk`` edge that ends the access is routed by the new value;
+- a frame whose ``rin_start`` is sampled during the access may take either path.
+
+After bypass_disable returns to 0, the bypass opens again under the rule above, once the queues and the words in
+flight to and from them are empty. bypass_frames counts no frame that was routed with the bit at 1. The cut-through
+bound of 8 cycles applies with the bit at 0, its reset value. A ring reset clears the bit. An APB reset alone leaves
+it as it is, like every other register.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +548,11 @@ Requests that meet
      - the old or the new value is used at that boundary
    * - counter read while it counts
      - the value before or after the increment, never a torn value
+   * - APB write to CONTROL while a frame is in the ingress pipeline
+     - the frame keeps the path that its header chose, and a frame that starts during the access takes either
+       path, as given under Registers
+   * - CONTROL set to 1 while a bypass frame is on ring-out
+     - that frame ends through the bypass, and later transit frames queue behind it
    * - a write to the staging register followed by a write to another register's high half
      - the high half applies the staging register as it stands, whichever low half wrote it
    * - a queued frame closed early while its first word is leaving
