@@ -7,6 +7,10 @@ R6. Each case below held against the plan as it then stood. The fix is now part 
 and the last column names the run or check that covers it. Bench runs are the ``+test=`` runs of the top-level
 testbench.
 
+The release 1.2 change (the CONTROL register, made as an ECO) was reviewed the same way by a reader who had only the
+interface note, the plan and the change, and who added cases E1 to E5. The bench runs named for them are those of the patched
+testbench.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -143,3 +147,43 @@ testbench.
      - medium
      - Separate staging buffers and ready bits for class A and for classes B and C.
      - bench ``add``
+   * - E1
+     - Ring idle, queues empty, bypass open. CONTROL is written to 1, but the plan put bypass_disable only in the
+       bit's set condition, so the bit stays open and every later transit frame takes the bypass.
+     - high
+     - bypass_disable holds the bypass-open bit cleared at every edge while it is 1 (so the RTL patch has it), and
+       the plan says so.
+     - bench ``bypass_off`` (first word of each class on an idle ring with the bit at 1, bypass_frames unchanged),
+       ``control``
+   * - E2
+     - The ECO takes clock, reset and scan enable from the placement's nearest flip-flop, which may sit behind a
+       register's clock gate or on the APB reset. The bit then never loads, or an APB reset clears it.
+     - high
+     - The new flip-flops take the new netlist's own nets (ring_clk, the ring reset, scan_en), each from the
+       nearest buffer of that net's tree, and a clock pin only from a buffer that already clocks flip-flops with no
+       clock gate between. Chain lengths before and after are in the plan.
+     - equiv and crossings in the ECO's sign-off, bench on the ECO'd netlist (gatesim), ``reset_apb`` (bit kept),
+       ``reset_ring`` (bit cleared), scan shift check on the ECO'd layout
+   * - E3
+     - Release 1.1's database is filled, so no site is free, and a repair that resizes a locked cell can move it.
+       The comparison must say what counts as moved or removed.
+     - medium
+     - Fill is removed before the new cells are placed and put back after, and the comparison leaves out fill
+       cells. The ECO stage stops if any existing cell moves, and the ECO's goals bound moved, added and removed
+       cells.
+     - frozen check and goals in the ECO's sign-off
+   * - E4
+     - Bit at 1, ring idle, a class C frame enters the empty secondary queue while a 101-word add becomes eligible
+       at the same boundary. The add wins, so the stated 6-cycle first word does not hold.
+     - medium
+     - The interface gives the 6-cycle first word only when no add is eligible at that boundary, and otherwise
+       the band order.
+     - bench ``bypass_off`` (the add grant sweep with the bit at 1)
+   * - E5
+     - The time of effect was given by the verdict stage, one edge away from what bypass_frames counts, and not at
+       all for a write that an APB reset cuts.
+     - low
+     - The interface gives the window at the ports only. bypass_frames counts every frame that takes the bypass.
+       A cut write takes effect entirely or not at all, and a read of CONTROL tells which.
+     - bench ``control`` (writes at 26 offsets from frame starts, either path inside the access, exact outside).
+       A CONTROL write cut by an APB reset is not tested.

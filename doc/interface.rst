@@ -322,8 +322,10 @@ A bypass frame leaves as soon as it arrives, and an add frame starts only after 
 has left. The cut-through latency is 6 cycles: ``rin_start`` sampled at edge 0 gives ``rout_start`` after edge 6.
 
 With bypass_disable at 1, every transit frame goes to its queue by its class. A frame that enters an empty queue
-while ring-out is idle leaves as early as through the bypass (``rout_start`` after edge 6), since the queue forwards
-it from its write stage. Otherwise its first word waits for the frames ahead of it, as any queued frame does.
+while ring-out is idle, and meets no eligible add at that frame boundary, leaves as early as through the bypass
+(``rout_start`` after edge 6), since the queue forwards it from its write stage. Otherwise the band order decides at
+the boundary, and its first word waits for the frames ahead of it, as any queued frame does. A class B or C frame can
+then wait for a whole add frame.
 
 Frames keep their order within each of these streams: primary queue, secondary queue, add class A, add classes B and
 C. A bypass frame never passes an earlier transit frame. The order between streams is the arbiter's, so a primary
@@ -449,19 +451,23 @@ read of a low half returns the applied value. GROUP entries exist for i below GR
 stored as written and clamped where they are used.
 
 While bypass_disable is 1, no frame is sent through the cut-through bypass. A write to CONTROL is applied in the ring
-domain at one ``ring_clk`` edge inside the access, and each frame is routed by the value that its header finds in the
-verdict stage. A frame takes one path from its first word to its last, so a frame already committed to the bypass
-completes through it, and a queued frame stays in its queue. For a write that changes the bit:
+domain at one ``ring_clk`` edge inside the access. A frame takes one path from its first word to its last, so a frame
+already committed to the bypass completes through it, and a queued frame stays in its queue. For a write that changes
+the bit:
 
 - a frame whose ``rin_start`` is sampled before the ``apb_clk`` edge that starts the access (``apb_psel`` high,
   ``apb_penable`` low) is routed by the old value;
 - a frame whose ``rin_start`` is sampled after the ``apb_clk`` edge that ends the access is routed by the new value;
 - a frame whose ``rin_start`` is sampled during the access may take either path.
 
-After bypass_disable returns to 0, the bypass opens again under the rule above, once the queues and the words in
-flight to and from them are empty. bypass_frames counts no frame that was routed with the bit at 1. The cut-through
-bound of 8 cycles applies with the bit at 0, its reset value. A ring reset clears the bit. An APB reset alone leaves
-it as it is, like every other register.
+The bit at 1 closes a bypass that is open, also on an idle ring. After the bit returns to 0, the bypass opens again
+under the rule above, once the queues and the words in flight to and from them are empty. bypass_frames counts every
+frame that takes the bypass, so it stays still from the end of a write of 1 until the bit is cleared. The cut-through
+bound of 8 cycles applies with the bit at 0, its reset value.
+
+A ring reset clears the bit. An APB reset alone leaves it as it is, like every other register. A write to CONTROL
+that an APB reset cuts before ``apb_pready`` takes effect entirely or not at all, and a read of CONTROL after the
+reset tells which. Until that read, a frame may take either path.
 
 .. list-table::
    :header-rows: 1
@@ -551,6 +557,8 @@ Requests that meet
    * - APB write to CONTROL while a frame is in the ingress pipeline
      - the frame keeps the path that its header chose, and a frame that starts during the access takes either
        path, as given under Registers
+   * - an add becomes eligible at the boundary where a queued transit frame could start, bypass_disable at 1
+     - the band order decides, and a secondary frame waits for the whole add
    * - CONTROL set to 1 while a bypass frame is on ring-out
      - that frame ends through the bypass, and later transit frames queue behind it
    * - a write to the staging register followed by a write to another register's high half

@@ -190,8 +190,8 @@ Bypass-open bit
 
 The ingress keeps one registered bypass-open bit. It is cleared when the ingress sends any frame to a queue and when
 an add becomes eligible. It is set again only when both queues, the words in flight to and from them, and the add
-groups are empty, and only while bypass_disable in CONTROL is 0. A frame that reads the bit as open in cycle 2 is
-committed to the bypass in cycle 3. An add starts
+groups are empty. While bypass_disable in CONTROL is 1 the bit is held cleared, also on an idle ring. A frame that
+reads the bit as open in cycle 2 is committed to the bypass in cycle 3. An add starts
 only after the egress has seen the last word of every committed bypass frame, and transit frames that arrive
 meanwhile go to their queue. Without the bit, a transit frame could read the arbiter before it showed a new add
 grant and meet the add's third word at the mux.
@@ -200,21 +200,28 @@ CONTROL register
 ----------------
 
 Release 1.2 adds CONTROL at 0x00C in the ring-domain register file, with bypass_disable in bit 0, and ID becomes
-0x54585002. The bit is a plain flip-flop with a write enable, reset by the ring reset, and it joins the bypass-open
-bit's set condition in the ingress. A write is applied at the ring edge that samples the request, as for the other
-registers. The bypass-open bit then reads closed from the next edge, and a header in the verdict stage one edge
-later goes to its queue. A header that read the bit as open is committed, and its frame finishes through the bypass.
+0x54585002. The bit is a plain flip-flop with a write enable, reset by the ring reset, and it clears the
+bypass-open bit in the ingress at every edge while it is 1. A write is applied at the ring edge E that samples the
+request, as for the other registers. The bypass-open bit reads closed from E+1. The header in the verdict stage at
+E+1 read it open and is committed to the bypass, and the headers from E+2 on go to their queue. E comes at least three
+ring edges after the access starts and ends at least three ring periods before it, which gives the interface its
+window at the ports.
 A read of CONTROL goes through the registered read decode, which gains one select bit. The change adds two
 flip-flops (the bit and its read select) and no clock gate.
 
 The change is made as an ECO on release 1.1's routed database. The RTL stays as frozen and the change is a patch
 that the build applies to a copy. The patched RTL is synthesized with the frozen synthesis script, and the two
-netlists are compared register by register with Yosys (equiv_make, equiv_simple, equiv_induct). The registers whose
-next state differs, and the new ones, get their fan-in cones from the new netlist, down to nets that the proof found
-equal in both. Gates left without a load are removed. The two new flip-flops become scan flip-flops, each inserted
-into the chain of its nearest ring-domain neighbour, and take that neighbour's clock leaf, reset and scan enable
-nets. New cells are placed in free sites with every existing cell locked, only the nets whose pins changed are
-routed again, and the frozen repair stage then fixes what the new nets miss.
+netlists are compared with Yosys (equiv_make, equiv_simple, equiv_induct) over the wires that both name. A proof
+there may stop at a changed net and take it as equal, so every net that the unproven nets or the new registers reach
+through logic counts as changed. Each register, latch, clock gate or macro input on such a net gets its fan-in cone
+from the new netlist, down to named nets of both netlists outside that set. Gates left without a load are removed.
+The two new flip-flops become scan flip-flops under their own names. Their clock, reset and scan enable are the new
+netlist's nets (ring_clk, the ring reset, scan_en), each taken from the nearest buffer of its tree in the routed
+database, and a clock pin only from a buffer that already clocks flip-flops with no clock gate between. Each new
+flip-flop is inserted into a chain after its nearest ring-domain flip-flop. Release 1.1 has six chains of 995 and two
+of 994, so two more flip-flops keep them well within 5% of the shortest. New cells are placed in free sites with every
+existing cell locked, fill is removed before and put back after, only the nets whose pins changed are routed again,
+and the frozen repair stage then fixes what the new nets miss.
 
 Clocking and reset
 ------------------

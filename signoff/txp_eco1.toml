@@ -117,3 +117,16 @@ sources.VSS = [
     ["met5", 15.00, 1575.0], ["met5", 3144.74, 1575.0], ["met5", 15.00, 1755.0], ["met5", 3144.74, 1755.0],
     ["met5", 15.00, 1935.0], ["met5", 3144.74, 1935.0],
 ]
+
+# FROZEN LAYOUT
+# Release 1.1's final database is the start. Fill is removed and put back around the new cells, so fill cells are
+# left out of the comparison.
+[frozen]
+start = "build/txp/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "Fill is removed before the new cells are placed and put back after, so the fill cells in the free sites are new."
+
+[[goal]]
+figure = "cells_moved"
+max = 0

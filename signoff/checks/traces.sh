@@ -15,7 +15,8 @@ sky130_netlist="${1:-build/txp/synth.v}"
 ihp_netlist="${2:-build/ihp/txp_ihp.v}"
 jobs="${TRACES_JOBS:-3}"
 minimum_cycles="${TRACES_MIN_CYCLES:-5000}"
-bench=(tb/txp_model.sv tb/txp_tb.sv)
+bench_dir="${TRACES_BENCH:-tb}"
+bench=("$bench_dir/txp_model.sv" "$bench_dir/txp_tb.sv")
 for file in "$sky130_netlist" "$ihp_netlist" "${bench[@]}" signoff/checks/trace_monitor.sv; do
     [ -s "$file" ] || fail "missing $file (run from the repository root)"
 done

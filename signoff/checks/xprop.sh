@@ -17,10 +17,11 @@ if [ -n "$netlist" ]; then
     name="$(basename "$netlist" .v)"
     sources=("$netlist")
 else
-    [ -s designs/txp.json ] || fail "missing designs/txp.json (run from the repository root)"
+    design="${XPROP_DESIGN:-designs/txp.json}"
+    [ -s "$design" ] || fail "missing $design (run from the repository root)"
     name=rtl
-    mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("designs/txp.json"))["files"]))')
-    [ "${#sources[@]}" -gt 0 ] || fail "designs/txp.json lists no files"
+    mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+    [ "${#sources[@]}" -gt 0 ] || fail "$design lists no files"
 fi
 for file in "${sources[@]}"; do
     [ -s "$file" ] || fail "missing source $file"
