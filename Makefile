@@ -40,6 +40,9 @@ signoff: views $(IHP_BUILD)/txp_ihp.v
 	cat $(SIGNOFF_OUT).txp.log; \
 	signoff run signoff/txp_ihp.toml --only lock,design,bench,size --out $(SIGNOFF_OUT)/txp_ihp || status=1; \
 	signoff run signoff/txp_ihp.toml --early $(IHP_BUILD)/txp_ihp.v --out $(SIGNOFF_OUT)/txp_ihp.early || status=1; \
+	signoff run signoff/txp_ihp_eco1.toml --only lock,design,bench,size --out $(SIGNOFF_OUT)/txp_ihp_eco1 || status=1; \
+	signoff run signoff/txp_ihp_eco1.toml --early $(ECO1_IHP)/txp_ihp.v --out $(SIGNOFF_OUT)/txp_ihp_eco1.early \
+		|| status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	exit $$status

@@ -340,6 +340,58 @@ the RTL is edited.
 The gate-level runs pass on the synthesized netlist and on the final netlist of run route 3, in the full sign-off
 runs of that layout (runs/route_third.rst).
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 adds the CONTROL register as an ECO, so its testbench is the frozen one with the patch
+``eco/eco1_bench.patch``, which make applies to a copy under ``build/eco1/src``. The patch was written from the
+changed interface note. The model gains CONTROL and the new ID, and tracks each CONTROL write from the ring edge
+that starts the access to the edge that ends it: a frame that starts outside that window is routed exactly by the
+old or the new value, and one that starts inside may take either path. A queued frame may also not leave before
+cycle 6. To keep within twelve runs, ``+test=`` takes a list, and each test in it starts from its own power-on with
+its own watchdog. ``designs/txp_eco1.json`` lists the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it adds
+   * - ``bypass_off``
+     - bypass_disable at 1 under the sustained workload (the 5,000-cycle saturated window, then back-to-back
+       101-word class B frames and a 2-word add): every frame through its queue with per-stream order, arbitration
+       and contents checked against the model, bypass_frames at 0, ring-out one word a cycle over the saturated
+       windows; the first word of each class on an idle ring after edge 6 with the bit at 1 and at 0, with
+       bypass_frames rising by 0 and 1; the add grant sweep again with the bit at 1
+   * - ``control``
+     - the bit set inside a 101-word bypass frame, which ends through the bypass while the next frame queues behind
+       it (start after edge 107), then cleared inside that queued frame, so the next one queues too (after edge
+       208) and a frame after an idle gap takes the bypass again (after edge 349), with bypass_frames up by exactly
+       2; writes that set and clear the bit at 26 offsets from frame starts; random writes under load with adds
+       and grant changes
+   * - ``add,registers``
+     - as before, and CONTROL and ID read at reset (0 and 0x54585002), only bit 0 of CONTROL kept on writes of all
+       ones, of all ones but bit 0 and through byte offsets 0x00D to 0x00F, CONTROL left alone by writes to other
+       registers, every register read with the bit at 1, 0x00C no longer unmapped
+   * - ``reset_ring``
+     - a new phase: the bit at 1 in mid-traffic, then a ring reset alone; CONTROL reads 0 after it and frames take
+       the bypass again; the first access after release reads or writes CONTROL and may end normally or with an
+       error
+   * - ``reset_apb``
+     - a new phase: the bit at 1 through repeated APB resets in mid-traffic; the first access after each release
+       reads or writes CONTROL and ends normally, CONTROL stays 1 and bypass_frames does not move
+   * - ``verdicts,short``
+     - the two frozen runs in one
+
+The other runs are the frozen ones. In ``signoff run signoff/txp_eco1.toml --only lock,design,bench,mutants,coverage``
+(CI on commit 08e9bf9) all twelve runs passed, with ``queued_first_word_cycles`` 6 and
+``queued_ringout_words_per_cycle`` 1.0 beside the frozen figures. Mutants caught 30 of 30 and 17 of 20 in control
+logic, with the same three survivors as the frozen bench (above). Coverage was 788 of 790 lines and 250 of 252
+branches. The patched bench was also made to fail on three damaged copies of the patched RTL under a build folder:
+the ingress ignoring bypass_disable (caught by ``bypass_off`` and ``control``), the bit not cleared by the ring
+reset (caught by ``reset_ring``) and the bit applied 24 cycles late (caught by ``control``). A CONTROL write cut by
+an APB reset is not tested.
+
 Checks on the layout
 --------------------
 

@@ -12,6 +12,12 @@ ECO1_DESIGN := designs/txp_eco1.json
 
 .PHONY: eco1-source eco1-synth eco1 eco1-views eco1-bench eco1-checks
 
+# The frozen stages run on the ECO's folders through make itself, with FLOW_BUILD and IHP_BUILD set to them. Those
+# runs take the frozen rules alone, or a rule below would call itself.
+ifneq ($(FLOW_BUILD),$(ECO1_FLOW))
+ECO1_IHP_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))
+ECO1_MAKE = $(MAKE) FLOW_BUILD=$(ECO1_FLOW) IHP_BUILD=$(ECO1_IHP) IHP_RTL="$(ECO1_IHP_RTL)"
+
 eco1-source: $(ECO1_SRC)/patched
 $(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/*.sv rtl/sky130/*.sv rtl/ihp/*.sv tb/*.sv)
 	rm -rf $(ECO1_SRC)
@@ -59,16 +65,16 @@ $(ECO1_FLOW)/route.odb $(ECO1_FLOW)/route.def &: $(FLOW_BUILD)/final.odb $(FLOW_
 	grep -h "^eco1:" $(ECO1_FLOW)/eco1.log
 
 $(ECO1_FLOW)/final.odb: $(ECO1_FLOW)/route.odb $(ECO1_FLOW)/route.def flow/eco.tcl
-	$(MAKE) eco FLOW_BUILD=$(ECO1_FLOW) -o $(ECO1_FLOW)/route.odb -o $(ECO1_FLOW)/route.def
+	$(ECO1_MAKE) eco -o $(ECO1_FLOW)/route.odb -o $(ECO1_FLOW)/route.def
 
 # IHP REFERENCE OF THE PATCHED RTL
 $(ECO1_IHP)/txp_ihp.v: $(ECO1_SRC)/patched $(IHP_WRAPPERS) flow/ihp/synth.tcl flow/ihp/repair.tcl $(IHP_SDC)
-	$(MAKE) ihp-synth IHP_BUILD=$(ECO1_IHP) IHP_RTL="$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))"
+	$(ECO1_MAKE) ihp-synth
 
 # HAND-OFF VIEWS
 # Read back as for release 1.1. The LEF must keep release 1.1's pins and outline.
 eco1-views: $(ECO1_FLOW)/final.odb $(ECO1_IHP)/txp_ihp.v
-	$(MAKE) views FLOW_BUILD=$(ECO1_FLOW) IHP_BUILD=$(ECO1_IHP) -o $(ECO1_FLOW)/final.odb -o $(ECO1_FLOW)/final.def
+	$(ECO1_MAKE) views -o $(ECO1_FLOW)/final.odb -o $(ECO1_FLOW)/final.def -o $(ECO1_IHP)/txp_ihp.v
 	diff <(grep -v "^ *\(#\|DESIGN\)" $(FLOW_BUILD)/views/txp.lef | sed -n '/^MACRO/,/^ *OBS/p') \
 		<(grep -v "^ *\(#\|DESIGN\)" $(ECO1_FLOW)/views/txp.lef | sed -n '/^MACRO/,/^ *OBS/p') \
 		> $(ECO1_FLOW)/lef.diff \
@@ -82,5 +88,6 @@ eco1-bench: $(ECO1_SRC)/patched
 # OWN CHECKS ON THE ECO'D LAYOUT
 eco1-checks: $(ECO1_IHP)/txp_ihp.v
 	env XPROP_DESIGN=$(ECO1_DESIGN) TRACES_BENCH=$(ECO1_SRC)/tb \
-		$(MAKE) own-checks FLOW_BUILD=$(ECO1_FLOW) IHP_BUILD=$(ECO1_IHP) CHECKS_BUILD=$(ECO1_CHECKS) \
-		TRACES_IHP_NETLIST=$(ECO1_IHP)/txp_ihp.v
+		$(ECO1_MAKE) own-checks CHECKS_BUILD=$(ECO1_CHECKS) TRACES_IHP_NETLIST=$(ECO1_IHP)/txp_ihp.v \
+		-o $(ECO1_FLOW)/final.odb -o $(ECO1_IHP)/txp_ihp.v
+endif

@@ -209,12 +209,21 @@ proc create_cell {name master} {
     return $inst
 }
 
+# A cut point reaches the new gates through a tap buffer of its own, so that the existing net gains one load and
+# the resizer can size and buffer the new net without touching the existing one. Clock, reset and scan pins of the
+# new registers join their trees directly.
+set taps [dict create]
 proc copy_net {net} {
-    global copied new_driver new_cells new_count pending_registers block
+    global copied new_driver new_cells new_count pending_registers block taps
     if {[dict exists $copied $net]} { return [dict get $copied $net] }
     if {[is_cut $net]} {
-        dict set copied $net [db_net $net]
-        return [dict get $copied $net]
+        set tap [create_cell eco1_tap_[incr new_count] sky130_fd_sc_hd__buf_2]
+        [$tap findITerm A] connect [db_net $net]
+        set output [odb::dbNet_create $block eco1_tap_net_$new_count]
+        [$tap findITerm X] connect $output
+        dict set taps $net $tap
+        dict set copied $net $output
+        return $output
     }
     if {![dict exists $new_driver $net]} { error "net $net of the new netlist has no driver and is no cut point" }
     lassign [dict get $new_driver $net] cell pin
@@ -296,12 +305,17 @@ foreach endpoint $endpoints {
     puts "eco1: $cell/$pin driven from the new netlist through [$iterm getName]"
 }
 
-# Register inputs other than the clock, reset and scan pins
+# Inputs of the new registers
 foreach name $pending_registers {
     set inst [$block findInst $name]
     dict for {pin net} [dict get $new_cells $name pins] {
         if {[[$inst findITerm $pin] getNet] ne "NULL"} { continue }
-        [$inst findITerm $pin] connect [copy_net $net]
+        if {$pin in {CLK RESET_B SET_B}} {
+            if {![is_cut $net]} { error "$name/$pin is on $net, which is no net of release 1.1" }
+            [$inst findITerm $pin] connect [db_net $net]
+        } else {
+            [$inst findITerm $pin] connect [copy_net $net]
+        }
     }
 }
 if {[llength $pending_registers] != [llength $new_registers]} {
@@ -309,9 +323,12 @@ if {[llength $pending_registers] != [llength $new_registers]} {
 }
 
 # UNUSED LOGIC
-# The old drivers of the changed nets and the gates behind them, with their diodes
+# The old drivers of the changed nets and the gates behind them. Their antenna diodes stay in place, unconnected:
+# repair_antennas names a new diode by the count of those that exist, so after a removal it took a name in use
+# and crashed (a segmentation fault in its diode placement, run eco 1).
 set removed 0
 set removed_names {}
+set floating_diodes {}
 while 1 {
     set unused {}
     foreach inst [unused_cells] {
@@ -328,15 +345,14 @@ while 1 {
         incr removed
         foreach net $nets {
             foreach iterm [$net getITerms] {
-                lappend removed_names [[$iterm getInst] getName]
-                odb::dbInst_destroy [$iterm getInst]
-                incr removed
+                lappend floating_diodes [[$iterm getInst] getName]
+                $iterm disconnect
             }
             odb::dbNet_destroy $net
         }
     }
 }
-puts "eco1: [llength $created] cells copied, $removed cells without loads removed"
+puts "eco1: [llength $created] cells copied, $removed cells without loads removed, [llength $floating_diodes] of their diodes left unconnected"
 
 # PLACEMENT
 # New cells start at the centre of the pins that they reach and move there again with their new neighbours, five
@@ -490,10 +506,73 @@ foreach name $pending_registers {
     puts "eco1: $name placed in chain $chain at position [expr {$index + 1}], before $next_flop"
 }
 
+# REPAIR OF THE NEW LOGIC
+# The copied gates are sized for no wire, and the cut points that they reach lie across the die. With every existing
+# net dont_touch, and every existing cell but those with a pin on a new net, the resizer sizes and buffers only the
+# new logic, on placement estimates.
+set new_nets [dict create]
+foreach net [$block getNets] {
+    if {[dict exists $nets_before [$net getName]]} {
+        $net setDoNotTouch 1
+    } else {
+        dict set new_nets $net 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} { continue }
+    set joined 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [dict exists $new_nets [$iterm getNet]]} { set joined 1 }
+    }
+    if {!$joined} { $inst setDoNotTouch 1 }
+}
+set_max_fanout 10000 [current_design]
+estimate_parasitics -placement
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4* sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+
+# Timing repair is left to the frozen repair stage, on extracted wires: on placement estimates the existing paths
+# read up to 5.7 ns short, and repair_timing then resized 202 existing cells in spite of their dont_touch flag.
+# An existing cell that changed master all the same gets its own back.
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} { continue }
+    set master [lindex [dict get $cells_before $name] 1]
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [master $master]
+        incr restored
+    }
+}
+puts "eco1: $restored existing cells given their own master back"
+estimate_parasitics -placement
+# The names carry escaped brackets, which get_pins would read as a pattern.
+set changed_pins {}
+foreach name [concat [lmap endpoint $endpoints { join $endpoint / }] [lmap name $pending_registers { string cat $name /D }]] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "no timing pin $name" }
+    lappend changed_pins $pin
+}
+report_to $reports.placed.rpt {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+    report_checks -path_delay max -to $changed_pins -group_path_count 20 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -to $changed_pins -group_path_count 20 -endpoint_path_count 1 -format end
+}
+puts [format "eco1: placed estimate: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance" \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# The frozen repair stage inserts diodes and buffers on routed nets, which dont_touch would stop.
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
 # LEGALIZE
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst ni $created && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -506,8 +585,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 set moved 0
+set resized {}
 foreach inst $locked {
-    if {[lindex [dict get $cells_before [$inst getName]] 0] ne [$inst getLocation]} { incr moved }
+    lassign [dict get $cells_before [$inst getName]] location master
+    if {$location ne [$inst getLocation]} { incr moved }
+    if {$master ne [[$inst getMaster] getName]} { lappend resized [$inst getName] }
 }
 if {$moved > 0} { error "$moved existing cells moved in legalization" }
 
@@ -589,20 +671,29 @@ if {$longest > 1.05 * $shortest} { error "chain lengths $shortest to $longest di
 
 # REPORT
 set masters [dict create]
-foreach inst $created { dict incr masters [[$inst getMaster] getName] }
+set added 0
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] || [string match *__fill_* [[$inst getMaster] getName]]} { continue }
+    dict incr masters [[$inst getMaster] getName]
+    incr added
+}
 set file [open $reports.rpt w]
 puts $file "# generated by flow/eco1.tcl"
 puts $file "changed nets: [llength $frontier]"
 foreach item $frontier { puts $file "  [lindex $item 3]" }
 puts $file "new registers: $new_registers"
-puts $file "cells added: [llength $created]"
+puts $file "cells added: $added, of them [llength $created] copied from the new netlist"
 dict for {master count} $masters { puts $file [format "  %-36s %d" $master $count] }
+puts $file "existing cells resized: [llength $resized]"
+foreach name [lsort $resized] { puts $file "  $name" }
+puts $file "antenna diodes left unconnected: [llength $floating_diodes]"
+foreach name [lsort $floating_diodes] { puts $file "  $name" }
 puts $file "cells removed: $removed"
 foreach name [lsort $removed_names] { puts $file "  $name" }
 puts $file "nets with changed pins rerouted: $rerouted, new nets: $new_nets"
 puts $file "chain lengths: $lengths"
 close $file
-puts "eco1: [llength $created] cells added, $removed removed, $rerouted nets rerouted, $new_nets new, chain lengths $lengths"
+puts "eco1: $added cells added ([llength $created] copied), $removed removed, $rerouted nets rerouted, $new_nets new, chain lengths $lengths"
 
 save_stage route
 write_def $build/route.def.tmp

@@ -298,7 +298,7 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 46.9% (plan check)
      - route_eleventh.rst
    * - clock 2
-     - 5a00b12 (clock tree stage, branch tree-branches)
+     - c04becf and the change in clock_second.rst
      - clock tree and global routing on route 10's placement, outside make
      - -0.50 at global routing, before its repair
      - -0.97
@@ -308,7 +308,7 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 45% (report_design_area)
      - clock_second.rst
    * - route 12
-     - 5a00b12 (branch tree-branches)
+     - c04becf and the change in clock_second.rst
      - ``make signoff`` from a clean clone: SIGNOFF FAIL, only the record failed (excepted endpoints)
      - met (read latches at 0.000)
      - 0
