@@ -204,8 +204,8 @@ Release 1.2 adds CONTROL at 0x00C in the ring-domain register file, with bypass_
 bypass-open bit in the ingress at every edge while it is 1. A write is applied at the ring edge E that samples the
 request, as for the other registers. The bypass-open bit reads closed from E+1. The header in the verdict stage at
 E+1 read it open and is committed to the bypass, and the headers from E+2 on go to their queue. E comes at least three
-ring edges after the access starts and ends at least three ring periods before it, which gives the interface its
-window at the ports.
+ring edges after the access starts, and the access ends at least three ring periods after E, which gives the
+interface its window at the ports.
 A read of CONTROL goes through the registered read decode, which gains one select bit. The change adds two
 flip-flops (the bit and its read select) and no clock gate.
 

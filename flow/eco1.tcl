@@ -165,6 +165,75 @@ foreach port [dict keys $new_wires] {
 set endpoints [lsort -unique $endpoints]
 puts "eco1: [dict size $suspect] suspect nets, [llength $endpoints] register inputs to drive from the new netlist"
 
+# CONE BOUNDS
+# The full fan-in cones of the changed register inputs and of the new registers' data inputs, in the new netlist up
+# to registers, macros and ports, and in release 1.1's database up to registers, latches, clock gates, macros and
+# ports. Every copied gate lies in the first and every tap buffer drives one of its nets; every cell that the
+# change leaves without a load lies in the second. The report gives the sizes, from which the release note derives
+# the bounds of the sign-off's cells_added and cells_removed goals.
+proc new_cone {nets} {
+    global new_driver new_cells
+    set cells [dict create]
+    set seen [dict create]
+    set queue $nets
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $seen $net]} { continue }
+        dict set seen $net 1
+        if {![dict exists $new_driver $net]} { continue }
+        set cell [lindex [dict get $new_driver $net] 0]
+        set master [dict get $new_cells $cell master]
+        if {[is_sequential $master] || [is_macro $master]} { continue }
+        dict set cells $cell 1
+        dict for {pin input} [dict get $new_cells $cell pins] {
+            if {[dict exists $new_driver $input] && [lindex [dict get $new_driver $input] 0] eq $cell} { continue }
+            lappend queue $input
+        }
+    }
+    list [dict size $cells] [dict size $seen]
+}
+
+proc db_cone {iterms} {
+    set cells [dict create]
+    set seen [dict create]
+    set queue [lmap iterm $iterms { $iterm getNet }]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen $net]} { continue }
+        dict set seen $net 1
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { continue }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        # Hold delay cells (dlygate, dlymetal) are buffers, though their names start as a latch's do.
+        if {[[$inst getMaster] isBlock] || ([is_sequential $master] && ![is_buffer $master])} { continue }
+        dict set cells [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend queue [$iterm getNet] }
+        }
+    }
+    return [dict keys $cells]
+}
+
+set cone_nets {}
+foreach endpoint $endpoints {
+    lassign $endpoint cell pin
+    lappend cone_nets [dict get $new_cells $cell pins $pin]
+}
+foreach name $new_registers {
+    dict for {pin net} [dict get $new_cells $name pins] {
+        if {$pin in {CLK RESET_B SET_B} || ([dict exists $new_driver $net] && [lindex [dict get $new_driver $net] 0] eq $name)} {
+            continue
+        }
+        lappend cone_nets $net
+    }
+}
+lassign [new_cone $cone_nets] new_cone_cells new_cone_nets
+set old_cone [db_cone [lmap endpoint $endpoints { [$block findInst [lindex $endpoint 0]] findITerm [lindex $endpoint 1] }]]
+puts "eco1: new cones $new_cone_cells gates on $new_cone_nets nets, old cones in release 1.1's database [llength $old_cone] cells"
+
 # CUT POINTS
 # A named net of both netlists that is not suspect is taken from the database as it stands.
 proc is_cut {net} {
@@ -688,6 +757,11 @@ puts $file "existing cells resized: [llength $resized]"
 foreach name [lsort $resized] { puts $file "  $name" }
 puts $file "antenna diodes left unconnected: [llength $floating_diodes]"
 foreach name [lsort $floating_diodes] { puts $file "  $name" }
+puts $file "full cones in the new netlist: $new_cone_cells gates on $new_cone_nets nets, with [llength $new_registers] new registers"
+puts $file "full cones in release 1.1's database: [llength $old_cone] cells"
+puts $file "tap buffers: [dict size $taps]"
+set outside [lmap name $removed_names { expr {$name in $old_cone ? [continue] : $name} }]
+puts $file "removed cells outside the old cones: [llength $outside]"
 puts $file "cells removed: $removed"
 foreach name [lsort $removed_names] { puts $file "  $name" }
 puts $file "nets with changed pins rerouted: $rerouted, new nets: $new_nets"
