@@ -480,13 +480,15 @@ foreach inst $created {
 
 # NEAREST COPIES
 # A cut point behind a buffer tree (clock, reset, scan enable, fanout repair) is taken from the copy whose driver
-# is nearest. A clock pin takes a net that already clocks flip-flops.
+# is nearest. A clock pin takes a net that already clocks flip-flops. Only buffers of release 1.1 make copies: a
+# tap buffer counted as one gave its own input its output, a loop, in a trial of this stage.
 proc copies {net} {
+    global created
     set found [list $net]
     for {set index 0} {$index < [llength $found]} {incr index} {
         foreach iterm [[lindex $found $index] getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![is_buffer [[$inst getMaster] getName]]} { continue }
+            if {![$iterm isInputSignal] || ![is_buffer [[$inst getMaster] getName]] || $inst in $created} { continue }
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL" && $output ni $found} { lappend found $output }
         }
