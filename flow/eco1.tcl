@@ -539,6 +539,15 @@ foreach inst $created {
     }
 }
 
+# A tap buffer stands beside the driver of the net that it taps, so that the existing net, which the repair below
+# leaves alone, gains only a short stub, and the tap's own output carries the distance to the new gates. Placed at
+# the centre of its pins, the taps left 336 slew misses on existing nets at the placement estimate.
+foreach tap [dict values $taps] {
+    set driver [driver_of [[$tap findITerm A] getNet]]
+    if {$driver eq "NULL"} { continue }
+    place_at $tap {*}[location $driver]
+}
+
 # SCAN
 # Each new flip-flop goes into a chain after its nearest ring-domain flip-flop whose successor is one too, and
 # takes the nearest copy of scan_en.
