@@ -119,14 +119,44 @@ sources.VSS = [
 ]
 
 # FROZEN LAYOUT
-# Release 1.1's final database is the start. Fill is removed and put back around the new cells, so fill cells are
-# left out of the comparison.
+# Release 1.1's final database is the start. Fill is removed and put back around the new cells; the comparison
+# flagged no fill cell in a trial of the stage, so fill needs no exception.
 [frozen]
 start = "build/txp/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "Fill is removed before the new cells are placed and put back after, so the fill cells in the free sites are new."
+except = [
+    "_39367_", "_39368_", "_39369_", "_39370_", "_39371_", "_39372_", "_39373_", "_55737_", "_55738_", "_55739_",
+    "_55740_", "_55741_", "_55742_", "_55743_", "_55744_", "_55745_", "_55746_", "_55747_", "_55748_", "_55749_",
+    "_55750_", "_55751_", "_55752_", "_55753_", "_55754_", "_55755_", "_55756_", "_55757_", "_55758_", "_55759_",
+    "_55760_", "_55761_", "_55762_", "_55763_", "_55764_", "_55765_", "_55766_", "_55767_", "_55768_", "_55769_",
+    "_55770_", "_55771_", "_55772_", "_55773_", "_55774_", "_55775_", "_55776_", "_55777_", "_55778_", "_55779_",
+    "_55780_", "_55781_", "_55782_", "_55783_", "_55784_", "_55785_", "_55786_", "_55787_", "_55788_", "_55789_",
+    "_55790_", "_55791_", "_55792_", "_55793_", "_55794_", "_55796_", "_55797_", "_55798_", "_55799_", "_55800_",
+    "_55801_", "_55802_", "_55803_", "_55805_", "_55806_", "_55807_", "_55808_", "_55809_", "_55810_", "_55811_",
+    "_55813_", "_55814_", "_55815_", "_55817_", "_55819_", "_55820_", "_55821_", "_55823_", "_55824_", "_55825_",
+    "_55826_", "_55827_", "_55828_", "_55829_", "_55830_", "_55831_", "_55832_", "_55833_", "_55835_", "_55836_",
+    "_55837_", "_55838_", "_55839_", "_55840_", "_55841_", "_55842_", "_55843_", "_55844_", "_55845_", "_55846_",
+    "_55847_", "_55848_", "_55849_", "_55850_", "_55851_", "_56351_", "_56352_", "_56353_", "load_slew13365",
+    "place11945", "place11946", "place7209", "place7248", "place7679", "place7815", "place7893", "place7960",
+]
+reason = "The ECO removes the 127 cells that the change leaves without a load, as flow/eco1.tcl lists them under cells removed in build/eco1/txp/eco1.rpt. Each lies in the old fan-in cones of the five changed register inputs."
 
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Bounds from the full fan-in cones of the changed register inputs (release note, section Cells): the new netlist's
+# cones hold 291 gates and 2 registers on 392 nets, and release 1.1's database holds 271 cells in the old ones.
+[[goal]]
+figure = "cells_added"
+max = 1469
+
+[[goal]]
+figure = "cells_removed"
+max = 271
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
