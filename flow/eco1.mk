@@ -72,14 +72,18 @@ $(ECO1_IHP)/txp_ihp.v: $(ECO1_SRC)/patched $(IHP_WRAPPERS) flow/ihp/synth.tcl fl
 	$(ECO1_MAKE) ihp-synth
 
 # HAND-OFF VIEWS
-# Read back as for release 1.1. The LEF must keep release 1.1's pins and outline.
+# Read back as for release 1.1. The LEF must keep release 1.1's pins and outline: the macro's lines from MACRO to
+# the obstructions, comments and the DESIGN line aside, must be equal, and neither may be empty.
+ECO1_LEF_PART = grep -v "^ *\(\#\|DESIGN\)" $(1) | sed -n '/^MACRO/,/^ *OBS/p' > $(2); \
+	grep -q "^ *PIN " $(2) || { echo "eco1: no MACRO section with pins in $(1)"; exit 1; }
+
 eco1-views: $(ECO1_FLOW)/final.odb $(ECO1_IHP)/txp_ihp.v
 	$(ECO1_MAKE) views -o $(ECO1_FLOW)/final.odb -o $(ECO1_FLOW)/final.def -o $(ECO1_IHP)/txp_ihp.v
-	diff <(grep -v "^ *\(#\|DESIGN\)" $(FLOW_BUILD)/views/txp.lef | sed -n '/^MACRO/,/^ *OBS/p') \
-		<(grep -v "^ *\(#\|DESIGN\)" $(ECO1_FLOW)/views/txp.lef | sed -n '/^MACRO/,/^ *OBS/p') \
-		> $(ECO1_FLOW)/lef.diff \
+	$(call ECO1_LEF_PART,$(FLOW_BUILD)/views/txp.lef,$(ECO1_FLOW)/lef_release11.txt)
+	$(call ECO1_LEF_PART,$(ECO1_FLOW)/views/txp.lef,$(ECO1_FLOW)/lef_release12.txt)
+	diff $(ECO1_FLOW)/lef_release11.txt $(ECO1_FLOW)/lef_release12.txt > $(ECO1_FLOW)/lef.diff \
 		|| { head -20 $(ECO1_FLOW)/lef.diff; echo "eco1: pins or outline of the LEF differ from release 1.1"; exit 1; }
-	@echo "eco1: LEF pins and outline equal release 1.1's"
+	@echo "eco1: LEF pins and outline equal release 1.1's ($$(grep -c '^ *PIN ' $(ECO1_FLOW)/lef_release12.txt) pins)"
 
 # BENCH, MUTANTS AND COVERAGE ON THE PATCHED COPY
 eco1-bench: $(ECO1_SRC)/patched
