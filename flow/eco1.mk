@@ -90,8 +90,11 @@ eco1-bench: $(ECO1_SRC)/patched
 	signoff run signoff/txp_eco1.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/txp_eco1.bench
 
 # OWN CHECKS ON THE ECO'D LAYOUT
+# The checks of own-checks, in one make whose -o options reach their prerequisites: make passes no -o to a make
+# below it, and own-checks' own recursion made the frozen stages rebuild the ECO's folder from its synthesis.
 eco1-checks: $(ECO1_IHP)/txp_ihp.v
 	env XPROP_DESIGN=$(ECO1_DESIGN) TRACES_BENCH=$(ECO1_SRC)/tb \
-		$(ECO1_MAKE) own-checks CHECKS_BUILD=$(ECO1_CHECKS) TRACES_IHP_NETLIST=$(ECO1_IHP)/txp_ihp.v \
-		-o $(ECO1_FLOW)/final.odb -o $(ECO1_IHP)/txp_ihp.v
+		$(ECO1_MAKE) -k check-xprop check-traces check-sram-latch check-scan-shift check-layout-targets ihp-timing \
+		clock-latency CHECKS_BUILD=$(ECO1_CHECKS) TRACES_IHP_NETLIST=$(ECO1_IHP)/txp_ihp.v \
+		-o $(ECO1_FLOW)/final.odb -o $(ECO1_FLOW)/final.def -o $(ECO1_IHP)/txp_ihp.v
 endif
