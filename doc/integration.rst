@@ -2,18 +2,21 @@ Santol-TXP integration notes
 ============================
 
 The chip holds two Santol-TXP blocks, one for each ringlet. Each is a flat hard block on sky130 (sky130_fd_sc_hd)
-with nine SRAM macros inside, handed to chip integration as release 1.1. These notes give what the chip team needs
+with nine SRAM macros inside, handed to chip integration as release 1.2. These notes give what the chip team needs
 to place, connect, time and verify both instances from the views alone. What the block does at its ports and
 registers is specified in the Santol-TXP interface.
 
-Every figure measured on the layout comes from run route 11, commit c04becf built by ``make signoff`` from a clean
-clone, which gave SIGNOFF PASS. Figures that rest on the SRAM macros' typical view or on the specification's count
-of 8 mW a macro are marked as estimates.
+Every figure measured on the layout comes from run eco 1, the sign-off of release 1.2's layout (SIGNOFF PASS) and
+``make eco1-checks`` on it; runs/eco_first.rst says how that layout was built. Release 1.2 differs from release 1.1
+only by the CONTROL register and the ID (see Registers): its ports, pins, outline, abstract pins and constraints are
+release 1.1's. Figures that rest on the SRAM macros' typical view or on the specification's count of 8 mW a macro
+are marked as estimates.
 
 Views
 -----
 
-``make views`` writes the views into ``build/txp/views/`` and then reads each one back in a fresh session of the
+``make eco1-views`` writes release 1.2's views into ``build/eco1/txp/views/`` (``make views`` writes release
+1.1's into ``build/txp/views/``) and then reads each one back in a fresh session of the
 tool that integration will use. A view passes only if the session reads it without a warning or an error and finds
 what the table says.
 
@@ -184,7 +187,8 @@ obstruction on met5, but the chip must keep met5 over the block for the straps a
 extracted and checked with nothing else there.
 
 The static IR drop of the block alone was analysed at the typical corner (1.80 V) with the power of the workload
-run below. It is an estimate, because that power counts 8 mW for each SRAM.
+run below. It is an estimate, because that power rests on the SRAMs' typical Liberty view and on 8 mW for each
+SRAM that sign-off adds (see Power).
 
 .. list-table::
    :header-rows: 1
@@ -216,15 +220,18 @@ parasitics.
    * - part
      - power per block
    * - total
-     - 156.3 mW, an estimate
+     - 156.5 mW, an estimate
    * - SRAM macros
-     - 106.5 mW, an estimate that rests on the macros' Liberty and the specification's 8 mW a macro
+     - 106.5 mW, an estimate: 34.5 mW from the macros' own Liberty views on the workload (3.08 mW for each
+       1 kB macro, 4.44 mW for each 2 kB one, almost all of it internal power at the clock pins), and 72 mW that
+       sign-off adds, the specification's 8 mW for each of the nine macros
    * - clock tree
      - 20.5 mW
    * - leakage
      - 0.13 mW
 
-The total is an estimate because it contains the SRAM figure. The chip budgets twice the total for its two blocks.
+The total is the 84.5 mW that the Liberty views give for every cell and macro on the workload, plus the 72 mW.
+It is an estimate because it contains the SRAM figure. The chip budgets twice the total for its two blocks.
 
 Clocks
 ------
@@ -247,20 +254,20 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 4.303
-     - 4.573
-     - 4.791
-     - 0.489
+     - 4.298
+     - 4.588
+     - 4.817
+     - 0.519
    * - tt, 25 C, 1.80 V
-     - 2.401
-     - 2.555
-     - 2.719
-     - 0.318
+     - 2.398
+     - 2.562
+     - 2.732
+     - 0.334
    * - ff, -40 C, 1.95 V
-     - 1.569
-     - 1.674
-     - 1.799
-     - 0.230
+     - 1.567
+     - 1.678
+     - 1.806
+     - 0.238
 
 .. list-table:: ``apb_clk`` at the registers, ns
    :header-rows: 1
@@ -271,20 +278,20 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 1.506
-     - 1.629
-     - 1.741
-     - 0.235
+     - 1.507
+     - 1.627
+     - 1.730
+     - 0.223
    * - tt, 25 C, 1.80 V
-     - 0.840
-     - 0.898
-     - 0.939
-     - 0.098
+     - 0.841
+     - 0.897
+     - 0.932
+     - 0.092
    * - ff, -40 C, 1.95 V
      - 0.562
-     - 0.597
-     - 0.619
-     - 0.057
+     - 0.596
+     - 0.624
+     - 0.062
 
 The same report lists the SRAM clock pins separately. They are internal to the block and the chip needs nothing
 from them. The ``ring_clk`` registers on port paths lie within 0.20 ns of the mean at ss, 0.15 ns at tt and
@@ -347,6 +354,42 @@ as loaded by 20 fF. A weaker driver or a larger load outside must be timed again
 ports have no port delay, since their assertion is asynchronous. Inside the block they are bounded to 12.5 ns from
 the pin. How the budgets and exceptions were derived is in the Santol-TXP constraints, section Port budgets.
 
+Registers
+---------
+
+Software reaches the block through its APB3 slave (``apb_*``, 32-bit words, the two low address bits ignored).
+The register map is in the Santol-TXP interface, section Registers. Release 1.2 adds one register and changes
+the ID; every other register is as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - release 1.1
+     - release 1.2
+   * - 0x000
+     - ID
+     - RO
+     - the release's value
+     - 0x54585001
+     - 0x54585002
+   * - 0x00C
+     - CONTROL
+     - RW
+     - 0 (ring reset)
+     - unused: reads 0, a write has no effect
+     - bit 0 bypass_disable; bits 31:1 read 0
+
+Software tells the releases apart by ID. While bypass_disable is 1, no transit frame takes the cut-through bypass
+and each goes through its queue by its class, and bypass_frames stays still. A frame that enters an empty queue
+while ring-out is idle and no add is eligible at that boundary still leaves 6 cycles after it entered; otherwise it
+waits in the band order, as any queued frame does (interface, section Ring-out). A ring reset clears the bit and an
+APB reset alone keeps it. When a write takes effect, relative to the access and to a frame in progress, is in the
+interface, section Registers.
+
 Resets
 ------
 
@@ -380,9 +423,9 @@ above ring-in, ``scan_out[7:0]`` on the east edge above ring-out, and ``scan_en`
    * - item
      - value
    * - scan flip-flops
-     - 7,958
+     - 7,960 (the two of the CONTROL register in chain 0)
    * - chain length
-     - 994 to 995 flops
+     - 994 to 997 flops
    * - ``apb_clk`` flops
      - 88, all in chain 7, between two lockup latches
    * - shift

@@ -1,5 +1,150 @@
-Santol-TXP release 1.1
-======================
+Santol-TXP releases
+===================
+
+Release 1.2 is release 1.1's routed block with one change to the specification, made as an ECO on release 1.1's
+final database: the CONTROL register at 0x00C with bypass_disable in bit 0, and ID 0x54585002. Release 1.1 stays
+buildable and signed off beside it. In run eco 1 (runs/eco_first.rst) the sign-off of release 1.2's configuration
+(``signoff run signoff/txp_eco1.toml --record``) gave SIGNOFF PASS on the ECO'd layout, every own check on that
+layout passed (``make eco1-checks``), and ``make eco1-views`` read back every view. The release run of the sign-off
+(``--release``) on that layout has not been completed. One ``make signoff`` of one commit from a clean clone has not
+yet been run for release 1.2; the runs above ran one by one in one clone (the run record says how).
+
+Release 1.2
+-----------
+
+What changed
+~~~~~~~~~~~~
+
+- CONTROL at 0x00C, RW, reset value 0 (ring reset). While bypass_disable (bit 0) is 1, no frame is sent through
+  the cut-through bypass: every transit frame goes to its queue by its class. The other bits read as 0. When a
+  write takes effect, what a frame in progress does and what each reset does to the bit are in the Santol-TXP
+  interface, section Registers.
+- ID reads 0x54585002 (release 1.1: 0x54585001).
+- With the bit at 1, a transit frame that enters an empty queue while ring-out is idle leaves 6 cycles after it
+  entered when no add is eligible at that boundary (bench figure ``queued_first_word_cycles``), and otherwise waits
+  in the band order (interface, section Ring-out). With the bit at 0 the cut-through bound of at most 8 cycles
+  holds, as in release 1.1.
+- Ports, pins, outline, layers, clocks, constraints and the views' formats are those of release 1.1.
+
+The RTL change is eco/eco1_rtl.patch and the testbench change eco/eco1_bench.patch, which make applies to a copy of
+rtl/ and tb/ under build/eco1/src. Nothing under rtl/ or tb/ changed, so ``make views`` still rebuilds release 1.1
+and signoff/txp.toml still signs it off. The ECO stage is described in runs/eco_first.rst.
+
+Cells
+~~~~~
+
+The bounds of the ECO's goals come from the full fan-in cones of the five changed register inputs
+(u_ingress.bypass_open_reg, u_ingress.byp_hold_reg, u_regs.read_error_reg, u_regs.rsp_rdata[0]_reg,
+u_regs.rsp_rdata[1]_reg) and of the two new registers' data inputs, as flow/eco1.tcl reports them
+(build/eco1/txp/eco1.rpt):
+
+- In the patched netlist the cones hold G = 291 gates and R = 2 registers on N = 392 nets, up to registers, macros
+  and ports. Every copied cell is one of them. Each tap buffer joins one cut point, a net of the cones, to the
+  copy, so there are at most N of them. The repair of the new logic (repair_design in the ECO stage) and the frozen
+  repair stage (antenna diodes and buffers, slew and hold buffers) add cells on new and rerouted nets; the goal
+  allows them at most two for each net of the cones, 2N. This last part is a budget, not a property of the cones.
+  cells_added is bounded by G + R + N + 2N = 1,469.
+- In release 1.1's database the old cones of the same five inputs hold 271 cells, up to registers, latches, clock
+  gates, macros and ports, with the flow's buffers inside them. A cell removed by the ECO has no load left once the
+  five inputs are driven from the copy, so it lies in these cones: cells_removed is bounded by 271. The stage
+  report counts removed cells outside the old cones (0).
+- cells_moved is 0: the stage locks every existing cell around legalization and stops if one moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, [frozen])
+     - bound
+     - release 1.2
+   * - cells_added
+     - 1,469
+     - 490
+   * - cells_removed
+     - 271
+     - 127
+   * - cells_resized
+     - recorded
+     - 0
+   * - cells_moved
+     - 0
+     - 0
+   * - nets_rerouted
+     - recorded
+     - 1,142
+
+The 490 added cells are 285 copied gates, the two new scan flip-flops (sdfrtp_1 and sdfrtp_4), 99 tap buffers
+(buf_2) and 104 buffers that repair_design put on the new nets. That is the ECO stage's own count; the frozen
+repair stage then mended the 85 antenna nets of the routed ECO with 129 diodes in two rounds (126 and 3), which
+sign-off's cells_added does not count. The ECO stage itself rerouted the 181 nets whose pins changed, with the six
+nets of one cell whose pin had no access point; sign-off's count of rerouted nets, 1,142, also takes in the nets
+whose wires the router moved while it routed those. Six antenna diodes of removed nets stay in place, unconnected:
+removing them made the repair stage's antenna repair crash (runs/eco_first.rst).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Both columns are from sign-off runs on the layouts: release 1.1 from route 11 (which run eco 1's rebuild of release
+1.1 gave again to the last digit), release 1.2 from run eco 1. Setup is at ss_100C_1v60, hold at ff_n40C_1v95;
+clock arrivals are from ``make clock-latency`` (``make eco1-checks`` for release 1.2) at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup, func, edge-triggered endpoints
+     - +1.040 ns (u_egress.slice_select[4]_reg/D)
+     - +0.212 ns (u_regs.rsp_rdata[1]_reg/D, from u_regs.read_count[0]_reg, through the copied read multiplexer)
+   * - setup, shift
+     - +6.242 ns (ring_rst_n to a clock gate's GATE, bounded by set_max_delay); clocked paths +15.198 ns
+     - +6.142 ns (the same path); clocked paths +15.176 ns
+   * - SRAM read latches, largest time borrowed
+     - 2.158 ns at ss (5.403 ns allowed), 1.592 ns at tt, 1.325 ns at ff
+     - 2.158 ns at ss (5.398 ns allowed), 1.592 ns at tt, 1.325 ns at ff
+   * - hold, func and shift
+     - +0.144 ns
+     - +0.144 ns
+   * - slew and capacitance at ss, tt and ff
+     - no pin over; worst slew 1.340 ns at ss (1.5 allowed)
+     - no pin over; worst slew 1.338 ns at ss
+   * - clock-pin slew at tt
+     - 113.455 ps, none of 8,227 pins over 150
+     - 113.45 ps, none of 8,229 pins over 150
+   * - static IR drop, VDD and VSS
+     - 0.80% (14.3 mV), 0.77% (13.8 mV)
+     - 0.80% (14.3 mV), 0.77% (13.8 mV)
+   * - power on the workload run, tt (an estimate)
+     - 156.32 mW (84.32 mW from the Liberty views, 72 mW added for the SRAMs)
+     - 156.51 mW (84.51 mW from the Liberty views, 72 mW added for the SRAMs)
+   * - ring_clk register arrival at ss: min, mean, max, skew
+     - 4.303, 4.573, 4.791, 0.489 ns (8,138 registers)
+     - 4.298, 4.588, 4.817, 0.519 ns (8,140 registers)
+   * - apb_clk register arrival at ss: min, mean, max, skew
+     - 1.506, 1.629, 1.741, 0.235 ns (run eco 1's rebuild)
+     - 1.507, 1.627, 1.730, 0.223 ns
+   * - timed and excepted endpoints
+     - 41,931 and 6,912
+     - 41,943 and 6,916
+   * - cells: synthesized; logic cells by sign-off's count
+     - 38,466; 36,696
+     - 38,866; 37,094
+   * - utilization (layout targets check)
+     - 46.9%
+     - 47.0%
+   * - scan chains
+     - 994 and 995 flops
+     - 994 to 997 flops (0.30%)
+   * - DRC, LVS, antenna
+     - 0 markers, clean, 0 nets
+     - 0 markers, clean, 0 nets
+
+The worst edge-triggered setup path of release 1.2 ends on one of the five changed inputs: the copied logic sits
+where the ECO stage found free sites, with a tap buffer at each cut point, so it is slower than what it replaced. The
+frozen repair stage repairs setup only where slack is negative, so it left the path as it was.
+
+Release 1.1
+-----------
 
 Release 1.1 is the routed sky130 block of run route 11, built by ``make signoff`` from a clean clone of commit
 c04becf, with its views for chip integration and the IHP reference netlist. That run gave SIGNOFF PASS on txp, and
@@ -15,11 +160,16 @@ mean ring_clk insertion delay at ss fell from 5.202 to 4.573 ns, the ECO gave no
 clock pin at tt fell from 131.5 to 113.5 ps. The ports, pins, outline, views and their formats are as in
 release 1.0.
 
+Run eco 1 rebuilt release 1.1 on a new machine from a clean clone of commit ce5027c (``make views``), whose flow for
+release 1.1 is that of c04becf: ``signoff run signoff/txp.toml`` on that layout gave SIGNOFF PASS, with every
+figure of the record equal to route 11's, and every own check passed.
+
 Contents
 --------
 
-Everything below is rebuilt by ``make views`` (which runs ``make finish`` first) into ``build/txp/views/``. No
-view is committed, since the flow rebuilds each one from the committed files.
+``make views`` (which runs ``make finish`` first) rebuilds release 1.1's views into ``build/txp/views/``, and
+``make eco1-views`` release 1.2's into ``build/eco1/txp/views/``. No view is committed, since the flow rebuilds each
+one from the committed files. Both releases have the same set of views:
 
 .. list-table::
    :header-rows: 1
@@ -47,24 +197,26 @@ view is committed, since the flow rebuilds each one from the committed files.
      - flow/finish.tcl, port budgets resolved against this layout, standalone
    * - IHP reference netlist and constraints
      - ``ihp/txp_ihp.v``, ``ihp/txp_ihp.sdc``
-     - flow/ihp/ (synthesis), flow/views_ihp.tcl (constraints written standalone)
+     - flow/ihp/ (synthesis), flow/views_ihp.tcl (constraints written standalone); for release 1.2 from the
+       patched RTL
 
-``make views`` then reads every view back in a fresh session (flow/views_abstract.tcl, flow/views_timing.tcl,
-flow/views_ihp.tcl) and fails on any that does not read back. How to place, connect and time the block is in the
-Santol-TXP integration notes.
+The views are then read back in a fresh session each (flow/views_abstract.tcl, flow/views_timing.tcl,
+flow/views_ihp.tcl), and the target fails on any that does not read back. For release 1.2, ``make eco1-views`` also
+compares its abstract with release 1.1's from the MACRO line to the obstructions (pins and outline) and fails if
+they differ. How to place, connect and time the block is in the Santol-TXP integration notes.
 
 Rebuilding
 ----------
 
 .. code-block:: text
 
-    make views         # the layout from synthesis to GDS, then every view and its read-back
-    make signoff       # the same, then sign-off at both levels and the own checks
-    make clock-latency # insertion delay and skew at ss, tt and ff on the final layout
+    make views         # release 1.1: the layout from synthesis to GDS, then every view and its read-back
+    make eco1-views    # release 1.2: the patched copy, its synthesis, the ECO on release 1.1's database, the
+                       # frozen repair and finish stages, the views and their read-back, the abstract compared
+    make signoff       # both, then sign-off of both layouts and of both IHP netlists, and the own checks
+    make clock-latency # insertion delay and skew at ss, tt and ff on release 1.1's layout
 
-The stages up to placement run at 8 threads and the later ones at a fixed 6. The databases of route 11 equal those
-of run route 10 (commit 397fbc2, with the same flow) at every stage (runs/route_eleventh.rst), so a rebuild of
-c04becf gives the released layout. Later commits that change the flow give another layout.
+The stages up to placement run at 8 threads and the later ones, the ECO's among them, at a fixed 6.
 
 Known limits
 ------------
@@ -74,5 +226,7 @@ Known limits
 - Density rules are not checked by the sign-off deck, and the block has no metal fill.
 - LVS compares the block with the SRAMs as black boxes.
 - The IHP reference has no layout.
-- The ring_clk insertion delay is 4.57 ns at ss (mean), which the chip tree must match (integration notes,
-  Clocks).
+- The ring_clk insertion delay is 4.57 ns at ss (mean) in release 1.1, which the chip tree must match (integration
+  notes, Clocks). In release 1.2 it is 4.59 ns.
+- Release 1.2 leaves six antenna diodes of removed nets in place with no connection (runs/eco_first.rst).
+- A CONTROL write cut by an APB reset is not tested (Santol-TXP verification, Release 1.2 bench).

@@ -387,7 +387,9 @@ The other runs are the frozen ones. In ``signoff run signoff/txp_eco1.toml --onl
 (CI on commit 08e9bf9) all twelve runs passed, with ``queued_first_word_cycles`` 6 and
 ``queued_ringout_words_per_cycle`` 1.0 beside the frozen figures. Mutants caught 30 of 30 and 17 of 20 in control
 logic, with the same three survivors as the frozen bench (above). Coverage was 788 of 790 lines and 250 of 252
-branches. The patched bench was also made to fail on three damaged copies of the patched RTL under a build folder:
+branches. The sign-off run of release 1.2's layout in run eco 1 gave the same bench, mutant and coverage figures, and its
+gatesim check passed every bench run on the ECO'd netlist from four start states. The patched bench was also made
+to fail on three damaged copies of the patched RTL under a build folder:
 the ingress ignoring bypass_disable (caught by ``bypass_off`` and ``control``), the bit not cleared by the ring
 reset (caught by ``reset_ring``) and the bit applied 24 cycles late (caught by ``control``). A CONTROL write cut by
 an APB reset is not tested.
@@ -433,6 +435,11 @@ fail once on a damaged input, named in the table.
        session with the extracted parasitics; min, mean, max and skew
      - ring_clk registers 4.237 to 5.327 ns at ss (mean 4.777), 2.394 to 2.989 ns at tt, 1.586 to 1.954 ns at ff
      - an unknown corner, a missing parasitics file, parasitics of another database
+   * - release 1.2 abstract against release 1.1's (``make eco1-views``, flow/eco1.mk)
+     - the lines of the abstract from MACRO to the obstructions (size, pins and their shapes), comments and the
+       DESIGN line aside, must equal release 1.1's, and each must hold pins
+     - not in route 3; run eco 1: equal, 653 pins
+     - a copy of release 1.1's abstract with the pin add_class[0] moved by 0.1 um, and an empty file
 
 The damaged inputs were copies under a build folder; the committed files were not changed for them. On the
 layout of run route 7 every own check passed again inside its ``make signoff``, with the SRAM latch margin at
@@ -440,7 +447,11 @@ layout of run route 7 every own check passed again inside its ``make signoff``, 
 they passed again, with the SRAM latch margin at 0.152 ns (fast) and utilization at 46.9% (runs/route_eighth.rst),
 and so they did on the signed-off layout of run route 9 (commit 98607eb), with the same figures
 (runs/route_ninth.rst). On that of run route 11 (commit c04becf, release 1.1) they passed with the SRAM latch
-margin at 0.164 ns (fast) and utilization at 46.9% (runs/route_eleventh.rst).
+margin at 0.164 ns (fast) and utilization at 46.9% (runs/route_eleventh.rst). In run eco 1 they passed on release
+1.1 rebuilt from a clean clone with the same figures, and ``make eco1-checks`` passed each of them on release 1.2's
+ECO'd layout, with the patched RTL and bench where a check runs the RTL or the bench: SRAM latch margin 0.164 ns
+(fast), utilization 47.0%, chains of 994 to 997 flops, 1,253 shift cycles, 9,611 trace cycles with none different
+(runs/eco_first.rst).
 
 Known weaknesses
 ----------------

@@ -317,6 +317,36 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (KLayout deck)
      - 46.9% (plan check)
      - clock_second.rst
+   * - eco 1, release 1.1 rebuilt
+     - ce5027c
+     - ``make views`` from a clean clone on a new machine, then ``signoff run signoff/txp.toml``: SIGNOFF PASS
+     - met (read latches at 0.000; edge-triggered +1.040)
+     - 0
+     - +0.144
+     - 0
+     - 0 (KLayout deck)
+     - 46.9% (plan check)
+     - eco_first.rst
+   * - eco 1, ECO trial
+     - bd75756
+     - ECO stage on release 1.1's route.odb, ``--only frozen,structure,equiv,goals``: 99 loops through the tap buffers
+     - -6.33 (placement estimate)
+     - -
+     - -0.32 (placement estimate)
+     - -
+     - -
+     - -
+     - eco_first.rst
+   * - eco 1, release 1.2
+     - f5c1f3d to 8adda74
+     - ECO, repair, finish and views in the same clone; ``signoff run signoff/txp_eco1.toml --record``: SIGNOFF PASS, record written
+     - met (read latches at 0.000; edge-triggered +0.212)
+     - 0
+     - +0.144
+     - - (incremental, no report)
+     - 0 (KLayout deck)
+     - 47.0% (layout targets check)
+     - eco_first.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven
