@@ -30,9 +30,10 @@ Method
 Attempts
 --------
 
-The attempts below ran on the development build of commits 08e9bf9 and ce5027c, on a release 1.1 database built
-by the frozen flow. Their logs were on a machine that has since been replaced, so only the figures that the stage
-printed and that were written down then are given.
+Attempts 1 to 5 ran on the development build of commits 08e9bf9 and ce5027c, on a release 1.1 database built by
+the frozen flow. Their logs were on a machine that has since been replaced, so only the figures that the stage
+printed and that were written down then are given. Attempts 6 and 7 ran on the new machine, in the build of run
+eco 1 (below).
 
 1. The first stage copied only the cones of the nets that the comparison left unproven. That is unsound: the
    induction takes each unproven net as equal where it feeds other logic, so a register whose input depends on a
@@ -53,7 +54,7 @@ printed and that were written down then are given.
    in its diode placement): it names a new diode by the count of those that exist (6,383, numbered densely), so
    after a removal it took a name in use. The diodes now stay in place, unconnected.
 
-6. In this session the machine was new, so release 1.1 was built again from a clean clone (below). A trial of the
+6. The machine was then replaced, so release 1.1 was built again from a clean clone (below). A trial of the
    stage of commit bd75756 on release 1.1's routed database before its repair stage (route.odb, standing in for
    final.odb while that was built), with ``signoff run signoff/txp_eco1.toml --only frozen,structure,equiv,goals``
    on the result, failed structure with 99 combinational loops, one through each tap buffer, and equiv on the
