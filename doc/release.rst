@@ -6,8 +6,10 @@ final database: the CONTROL register at 0x00C with bypass_disable in bit 0, and 
 buildable and signed off beside it. In run eco 1 (runs/eco_first.rst) the sign-off of release 1.2's configuration
 (``signoff run signoff/txp_eco1.toml --record``) gave SIGNOFF PASS on the ECO'd layout, every own check on that
 layout passed (``make eco1-checks``), and ``make eco1-views`` read back every view. The release run of the sign-off
-(``--release``) on that layout has not been completed. One ``make signoff`` of one commit from a clean clone has not
-yet been run for release 1.2; the runs above ran one by one in one clone (the run record says how).
+(``signoff run signoff/txp_eco1.toml --release``) on that layout gave SIGNOFF PASS with nothing open (31 checks, the
+record among them). It read the layout ``build/eco1/txp/final.gds`` with the SHA-256 sum
+6af8be1e11486f0cfcc79894d62632fb12a2be30927c8102139a7e8729de72a4. One ``make signoff`` of one commit from a clean
+clone has not yet been run for release 1.2; the runs above ran one by one in one clone (the run record says how).
 
 Release 1.2
 -----------

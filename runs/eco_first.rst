@@ -160,8 +160,15 @@ ECO's folder from its synthesis, and was stopped at global placement, before any
 come from. The IHP netlist runs of the patched RTL (txp_ihp_eco1: lock, design, bench and size; the early run)
 gave SIGNOFF PARTIAL with every check passing.
 
-The release run (``signoff run signoff/txp_eco1.toml --release``) on the same layout was started once the
-record was written, and had not ended when this record was written.
+The release run, ``signoff run signoff/txp_eco1.toml --release -j 12`` on the same layout, started once the
+record was written:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 2384 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS txp_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 What is not done
 ----------------

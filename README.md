@@ -20,10 +20,11 @@ among them: no start cell moved, 490 cells added, 127 removed, none resized, 1,1
 record that runs/signoff.csv now holds for txp_eco1. Every own check on that layout passed (`make eco1-checks`), and
 `make eco1-views` read back every view and found the abstract's pins and outline equal to release 1.1's. The IHP
 netlist runs of the patched RTL (txp_ihp_eco1) gave `SIGNOFF PARTIAL` with every check that they run passing. The
-release run of the sign-off (`--release`) on this layout has not been completed; it is open. These runs ran one by
-one in one clone, which was brought forward from commit to commit as the ECO's stage was mended
-(runs/eco_first.rst). One `make signoff` of one commit from a clean clone, which builds and signs off both releases
-in one command, has not been run for release 1.2: it is open.
+release run, `signoff run signoff/txp_eco1.toml --release` on the same layout, gave `SIGNOFF PASS` (31 checks, the
+record among them, 2,384 s at 12 cores) with nothing open. These runs ran one by one in one clone, which was brought
+forward from commit to commit as the ECO's stage was mended (runs/eco_first.rst). One `make signoff` of one commit
+from a clean clone, which builds and signs off both releases in one command, has not been run for release 1.2: it is
+open.
 
 Release 1.1 stays buildable and signed off beside it: `make views` rebuilds its database and signoff/txp.toml
 signs it off. It was signed off in run route 11 (`make signoff` from a clean clone of c04becf, 10,711 s, and the
