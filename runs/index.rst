@@ -343,11 +343,11 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - met (read latches at 0.000; edge-triggered +0.212)
      - 0
      - +0.144
-     - - (incremental, no report)
+     - not reported (incremental)
      - 0 (KLayout deck)
      - 47.0% (layout targets check)
      - eco_first.rst
-      * - release on eco 1
+   * - release on eco 1
      - 8adda74
      - ``signoff run signoff/txp_eco1.toml --release`` on release 1.2's layout: SIGNOFF PASS, nothing left out
      - met (read latches at 0.000; edge-triggered +0.212)
