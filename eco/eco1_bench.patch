@@ -75,7 +75,7 @@
          default: return group_index(address, index, high);
        endcase
      endfunction
-@@ -536,6 +558,45 @@
+@@ -536,6 +558,58 @@
        endcase
      endfunction
  
@@ -108,6 +108,19 @@
 +      control_open = 0;
 +    endfunction
 +
++    // A write cut by an APB reset stays open until a read of CONTROL gives its outcome. Frames that start up to
++    // that read may take either path, and later frames follow the value read.
++    function bit control_settle(bit value, int last);
++      control_change_t change;
++      if (!control_open)
++        return value == bypass_disable;
++      change = control_changes[control_changes.size() - 1];
++      control_changes[control_changes.size() - 1].last_edge = last;
++      control_open = 0;
++      bypass_disable = value;
++      return value == change.old_value || value == change.new_value;
++    endfunction
++
 +    function int control_path(int t0);
 +      foreach (control_changes[i]) begin
 +        if (t0 <= control_changes[i].first_edge)
@@ -121,7 +134,7 @@
      // INGRESS
      function int classify(word_t w0, word_t w1);
        logic [47:0] da;
-@@ -750,6 +811,8 @@
+@@ -750,6 +824,8 @@
      endfunction
  
      function void prune(int t);
@@ -130,7 +143,7 @@
        while (history.size() > 0 && history[0].done && history[0].t_end < t - 400)
          void'(history.pop_front());
        begin
-@@ -803,7 +866,9 @@
+@@ -803,7 +879,9 @@
        int t;
        bit queue_busy;
        bit queue_quiet;
@@ -140,7 +153,7 @@
        queue_busy = 0;
        queue_quiet = 1;
        foreach (history[i]) begin
-@@ -819,9 +884,9 @@
+@@ -819,9 +897,9 @@
          if (g.bypass == NEVER && g.admit == SURE && !g.closed && !(g.started && g.departed_by(t) >= g.received.size()))
            queue_busy = 1;
        end
@@ -152,7 +165,7 @@
          f.bypass = SURE;
        else
          f.bypass = MAYBE;
-@@ -1162,6 +1227,9 @@
+@@ -1162,6 +1240,9 @@
                             latency, CUT_THROUGH));
            return;
          end
@@ -182,16 +195,17 @@
      endfunction
    endclass
  
-@@ -215,6 +219,8 @@
+@@ -215,6 +219,9 @@
    bit apb_unchecked = 0;
    logic [47:0] sa_given = 0;
    realtime last_ring_sample = -1;
 +  realtime ring_edge_time[256];
 +  realtime deadline_ns = 0;
++  int apb_ready_edge = 0;               // ring edge before apb_pready of the last access
  
    // PSEUDO-RANDOM NUMBERS
    // Own generator, so that the stimulus is the same on every netlist whatever $urandom's seed.
-@@ -261,6 +267,7 @@
+@@ -261,6 +268,7 @@
      forever begin
        @(posedge port.ring_clk);
        cycle++;
@@ -199,7 +213,7 @@
        if (!ring_reset_drive)
          edges_since_release = 0;
        else if (edges_since_release < 1000000)
-@@ -268,6 +275,15 @@
+@@ -268,6 +276,15 @@
      end
    endtask
  
@@ -215,19 +229,22 @@
    task automatic apb_edge_process();
      forever begin
        @(posedge port.apb_clk);
-@@ -600,6 +616,11 @@
+@@ -600,6 +617,14 @@
        r.apb_edges_at_setup = apb_edges_since_ring_release;
        r.ring_cycle_begin = cycle;
        void'(model.reg_read(r.address, r.expected_at_setup));
 +      r.edge_first = ring_edge_before(r.setup_time);
-+      if (r.write && !r.blind && {r.address[11:2], 2'b00} == ADDR_CONTROL) begin
++
++      // A write whose setup edge fell inside an APB reset never started, so CONTROL must keep its value.
++      if (r.write && !r.blind && {r.address[11:2], 2'b00} == ADDR_CONTROL &&
++          (apb_reset_drive || apb_assert_time >= r.setup_time - 0.001)) begin
 +        r.control_write = 1;
 +        model.control_request(r.edge_first, r.wdata[0]);
 +      end
        apb_drive.penable = 1;
        r.phase = r.blind ? 3 : 2;
        return;
-@@ -629,6 +650,7 @@
+@@ -629,6 +654,7 @@
          return;
        end
        r.ready_time = $realtime - port.apb_period / 2.0;
@@ -235,10 +252,11 @@
        r.rdata = port.apb_prdata;
        r.error = port.apb_pslverr;
        r.phase = 3;
-@@ -666,6 +688,14 @@
+@@ -666,6 +692,15 @@
      rdata = r.rdata;
      error = r.error;
      aborted = r.aborted;
++    apb_ready_edge = r.edge_last;
 +
 +    // A CONTROL write cut by an APB reset stays open, as either outcome is allowed.
 +    if (r.control_write && !aborted) begin
@@ -250,7 +268,7 @@
      if (aborted)
        return;
      setup_time = r.setup_time;
-@@ -998,7 +1028,22 @@
+@@ -998,7 +1033,22 @@
    endtask
  
    // TESTS
@@ -273,7 +291,7 @@
      power_on();
      case (name)
        "workload":   test_workload();
-@@ -1013,6 +1058,8 @@
+@@ -1013,6 +1063,8 @@
        "reset_apb":  test_reset_apb();
        "reset_both": test_reset_both();
        "mixed":      test_mixed();
@@ -282,7 +300,7 @@
        default:      fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -1665,9 +1712,9 @@
+@@ -1665,9 +1717,9 @@
    task automatic test_registers();
      int entries;
      logic [31:0] data;
@@ -295,7 +313,7 @@
      logic [11:0] read_only[5] = '{ADDR_ID, ADDR_OCCUPANCY, ADDR_GROUPS, ADDR_COUNT_BASE, 12'h348};
  
      // reset values
-@@ -1696,6 +1743,25 @@
+@@ -1696,6 +1748,25 @@
      apb_check(ADDR_THRESH_HIGH);
      apb_check(12'h019);
  
@@ -321,7 +339,7 @@
      // 48-bit values through the staging register
      apb_write(ADDR_STATION_LO, 32'hDEAD_BEEF);
      apb_check(ADDR_STATION_LO);
-@@ -1799,11 +1865,12 @@
+@@ -1799,11 +1870,12 @@
      send(pick(0, 3), 2, 0, STATION);
    endtask
  
@@ -336,7 +354,7 @@
      if (aborted)
        fail("first access after a reset aborted");
      if (!ring && error)
-@@ -1871,6 +1938,34 @@
+@@ -1871,6 +1943,34 @@
      send(0, 4);
      drain();
      check_counters();
@@ -371,7 +389,51 @@
    endtask
  
    // An APB access cut by an APB reset leaves its register old or new.
-@@ -1976,6 +2071,45 @@
+@@ -1895,6 +1995,34 @@
+       fail($sformatf("0x%03h reads %h after an APB reset cut its write of %h (old %h)", address, data, written, old));
+   endtask
+ 
++  // The first read after an APB reset that cut a CONTROL write gives the write's outcome, which the routing must
++  // follow from then on. A write that had not started, or had ended before the reset, leaves no choice.
++  task automatic resolve_control(bit written, output bit value, output bit cut);
++    logic [31:0] data;
++    bit error;
++    bit aborted;
++    bit expected;
++    string state;
++    cut = model.control_open;
++    expected = model.bypass_disable;
++    state = cut ? "cut" : ((expected == written) ? "ended" : "not started");
++    apb_unchecked = 1;
++    apb_access(0, ADDR_CONTROL, 0, data, error, aborted);
++    apb_unchecked = 0;
++    value = data[0];
++    if (trace)
++      $display("TRACE CONTROL write of %0d %s, reads %h after edge %0d", written, state, data, apb_ready_edge);
++    if (error || aborted) begin
++      fail($sformatf("CONTROL read after an APB reset: pslverr %b aborted %b", error, aborted));
++      return;
++    end
++    if (data[31:1] !== 0 || $isunknown(data[0]))
++      fail($sformatf("CONTROL reads %h after an APB reset cut its write of %0d", data, written));
++    else if (!model.control_settle(value, apb_ready_edge))
++      fail($sformatf("CONTROL reads %h after an APB reset, expected %0d since the write of %0d had %s", data, expected,
++                     written, state));
++  endtask
++
+   // An access presented while the APB domain is in reset; the monitor requires apb_pready to stay low.
+   task automatic attempt_in_reset();
+     realtime begin_time;
+@@ -1913,6 +2041,8 @@
+ 
+   task automatic test_reset_apb();
+     int stop;
++    int cuts;
++    int applied;
+     configure();
+     grant_setting = 3'b111;
+ 
+@@ -1976,6 +2106,101 @@
      send(2, 9);
      drain();
      check_counters();
@@ -414,10 +476,66 @@
 +      drain();
 +      check_counters();
 +    end
++
++    // CONTROL write cut in each of its cycles, setting and clearing
++    // Ring-in runs with gaps and no add while the write is cut. Once the read after the reset has given the
++    // outcome, a frame on an idle ring must take the bypass exactly when CONTROL reads 0.
++    cuts = 0;
++    applied = 0;
++    for (int offset = 0; offset < 14; offset++)
++      for (int value = 1; value >= 0; value--) begin
++        bit outcome;
++        bit cut;
++        int bypassed_read;
++        int bypassed_idle;
++        int bypassed_after;
++        apb_write(ADDR_CONTROL, !value);
++        stop = cycle + 40;
++        fork
++          traffic(stop, 80, 1);
++          begin
++            fork
++              apb_write(ADDR_CONTROL, value);
++              begin
++                @(port.apb_steps);
++                repeat (offset)
++                  @(port.apb_steps);
++
++                // A clearing write is cut half a period later than a setting one, so each cycle is hit twice.
++                #(port.apb_period * (0.1 * (offset % 10) + 0.5 * (1 - value)));
++                drive_apb_reset(0);
++                #(RESET_MIN_NS);
++                drive_apb_reset(1);
++              end
++            join
++            resolve_control(value, outcome, cut);
++            count_read(CNT_BYPASS, bypassed_read);
++            cuts += cut;
++            applied += cut && outcome == value;
++          end
++        join
++        drain();
++        count_read(CNT_BYPASS, bypassed_idle);
++        if (outcome && bypassed_idle != bypassed_read)
++          fail($sformatf("bypass_frames went from %0d to %0d after CONTROL read 1 (offset %0d)", bypassed_read,
++                         bypassed_idle, offset));
++
++        // one frame on an idle ring
++        send(random_class(), pick(2, 12));
++        drain();
++        count_read(CNT_BYPASS, bypassed_after);
++        if (bypassed_after - bypassed_idle != !outcome)
++          fail($sformatf("bypass_frames counted %0d for a frame on an idle ring after CONTROL read %0d (offset %0d)",
++                         bypassed_after - bypassed_idle, outcome, offset));
++        apb_check(ADDR_CONTROL);
++      end
++    $display("INFO CONTROL writes cut by an APB reset: %0d of 28, %0d of them took effect", cuts, applied);
++    apb_write(ADDR_CONTROL, 0);
++    check_counters();
    endtask
  
    task automatic test_reset_both();
-@@ -2050,6 +2184,188 @@
+@@ -2050,6 +2275,188 @@
      end
    endtask
  
@@ -606,7 +724,7 @@
    // DIRECTED CASES FROM THE MODEL CHECK
    // Each case starts from a drained block. Edge 0 is case_base, and every expected edge is one after which the
    // output is seen.
-@@ -2586,13 +2902,14 @@
+@@ -2586,13 +2993,14 @@
        apb_edge_process();
        watchdog();
      join_none
