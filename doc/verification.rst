@@ -378,8 +378,15 @@ its own watchdog. ``designs/txp_eco1.json`` lists the runs.
        the bypass again; the first access after release reads or writes CONTROL and may end normally or with an
        error
    * - ``reset_apb``
-     - a new phase: the bit at 1 through repeated APB resets in mid-traffic; the first access after each release
-       reads or writes CONTROL and ends normally, CONTROL stays 1 and bypass_frames does not move
+     - two new phases. In the first the bit stays at 1 through repeated APB resets in mid-traffic, the first access
+       after each release reads or writes CONTROL and ends normally, CONTROL stays 1 and bypass_frames does not
+       move. In the second a write that sets or clears the bit is cut by an APB reset alone in each of 14 cycles
+       from its setup phase, with ring-in running with gaps and no add. The first access after the release reads
+       CONTROL and must end normally with bits 31:1 at 0, and with the old value if the reset came before the setup
+       edge or the new one if it came after ``apb_pready``. Frames that start up to that read may take either path,
+       and later frames follow the value read. After a read of 1 bypass_frames stays still until the queues have
+       drained, and a frame then sent on the idle ring raises it by 1 after a read of 0 and leaves it after a read
+       of 1. CONTROL must then read the same value again
    * - ``verdicts,short``
      - the two frozen runs in one
 
@@ -388,11 +395,20 @@ The other runs are the frozen ones. In ``signoff run signoff/txp_eco1.toml --onl
 ``queued_ringout_words_per_cycle`` 1.0 beside the frozen figures. Mutants caught 30 of 30 and 17 of 20 in control
 logic, with the same three survivors as the frozen bench (above). Coverage was 788 of 790 lines and 250 of 252
 branches. The sign-off run of release 1.2's layout in run eco 1 gave the same bench, mutant and coverage figures, and its
-gatesim check passed every bench run on the ECO'd netlist from four start states. The patched bench was also made
-to fail on three damaged copies of the patched RTL under a build folder:
-the ingress ignoring bypass_disable (caught by ``bypass_off`` and ``control``), the bit not cleared by the ring
-reset (caught by ``reset_ring``) and the bit applied 24 cycles late (caught by ``control``). A CONTROL write cut by
-an APB reset is not tested.
+gatesim check passed every bench run on the ECO'd netlist from four start states.
+
+With the cut CONTROL write added to ``reset_apb`` (commit 99639f9), the same command passed all twelve runs again,
+with the same mutant and coverage figures and the same three survivors. ``reset_apb`` grew from 178 to 287 us of
+simulated time and from 1.5 s to 2.3 s of Verilator wall time. In it 18 of the 28 writes were cut between their
+setup edge and ``apb_pready``, and 16 of those took effect, because the ring domain applies a write about two APB
+cycles after its setup edge. One write was cut before its setup edge and nine had already ended. Gatesim and the
+sign-off of the ECO'd layout have not been run with this phase. The patched bench was also made to fail on four
+damaged copies of the patched RTL under a build folder: the ingress ignoring bypass_disable (caught by
+``bypass_off`` and ``control``), the bit not cleared by the ring reset (caught by ``reset_ring``), the bit applied
+24 cycles late (caught by ``control``) and a routing copy of the bit that loads only when the write's response
+leaves with the APB side out of reset, while CONTROL reads the written value (caught by ``reset_apb`` alone, where
+five cut writes were followed by a frame on the idle ring that took the bypass after CONTROL read 1 or queued
+after it read 0).
 
 Checks on the layout
 --------------------
