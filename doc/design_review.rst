@@ -185,5 +185,6 @@ testbench.
      - low
      - The interface gives the window at the ports only. bypass_frames counts every frame that takes the bypass.
        A cut write takes effect entirely or not at all, and a read of CONTROL tells which.
-     - bench ``control`` (writes at 26 offsets from frame starts, either path inside the access, exact outside).
-       A CONTROL write cut by an APB reset is not tested.
+     - bench ``control`` (writes at 26 offsets from frame starts, either path inside the access, exact outside)
+       and ``reset_apb`` (writes that set and clear the bit, cut by an APB reset in each of 14 cycles, then CONTROL
+       read and the routing held to the value read)

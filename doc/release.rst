@@ -231,4 +231,5 @@ Known limits
 - The ring_clk insertion delay is 4.57 ns at ss (mean) in release 1.1, which the chip tree must match (integration
   notes, Clocks). In release 1.2 it is 4.59 ns.
 - Release 1.2 leaves six antenna diodes of removed nets in place with no connection (runs/eco_first.rst).
-- A CONTROL write cut by an APB reset is not tested (Santol-TXP verification, Release 1.2 bench).
+- A CONTROL write cut by an APB reset is tested by the patched bench's ``reset_apb`` run from commit 99639f9 on
+  (Santol-TXP verification, Release 1.2 bench). The sign-off runs named above ran the bench before that commit.

@@ -108,8 +108,9 @@ Closed:
 Open:
 - one `make signoff` of one commit from a clean clone giving SIGNOFF PASS on txp and on txp_eco1, with every own
   check: the steps have passed one by one (run eco 1), the single command has not been run for release 1.2
-- the ECO leaves six antenna diodes of removed nets in place with no connection (runs/eco_first.rst); a CONTROL
-  write cut by an APB reset is not tested
+- the ECO leaves six antenna diodes of removed nets in place with no connection (runs/eco_first.rst)
+- a CONTROL write cut by an APB reset is tested on the patched RTL (bench `reset_apb`, commit 99639f9), but not yet
+  on the ECO'd netlist (gatesim)
 - the worst edge-triggered setup slack at ss fell from +1.040 ns to +0.212 ns, on u_regs.rsp_rdata[1]_reg/D, an
   input that the ECO drives from its copied read multiplexer; the stage repairs setup only where it is negative
 - the ring_clk insertion delay is 4.57 ns at ss (mean) in both releases. Run clock 2 (runs/clock_second.rst) found
