@@ -7,7 +7,8 @@ to place, connect, time and verify both instances from the views alone. What the
 registers is specified in the Santol-TXP interface.
 
 Every figure measured on the layout comes from run eco 1, the sign-off of release 1.2's layout (SIGNOFF PASS) and
-``make eco1-checks`` on it; runs/eco_first.rst says how that layout was built. Release 1.2 differs from release 1.1
+``make eco1-checks`` on it; runs/eco_first.rst says how that layout was built. Run eco 2, one ``make signoff``
+from a clean clone, built the same databases and signed them off again (runs/eco_second.rst). Release 1.2 differs from release 1.1
 only by the CONTROL register and the ID (see Registers): its ports, pins, outline, abstract pins and constraints are
 release 1.1's. Figures that rest on the SRAM macros' typical view or on the specification's count of 8 mW a macro
 are marked as estimates.

@@ -4,12 +4,14 @@ Santol-TXP releases
 Release 1.2 is release 1.1's routed block with one change to the specification, made as an ECO on release 1.1's
 final database: the CONTROL register at 0x00C with bypass_disable in bit 0, and ID 0x54585002. Release 1.1 stays
 buildable and signed off beside it. In run eco 1 (runs/eco_first.rst) the sign-off of release 1.2's configuration
-(``signoff run signoff/txp_eco1.toml --record``) gave SIGNOFF PASS on the ECO'd layout, every own check on that
-layout passed (``make eco1-checks``), and ``make eco1-views`` read back every view. The release run of the sign-off
-(``signoff run signoff/txp_eco1.toml --release``) on that layout gave SIGNOFF PASS with nothing open (31 checks, the
-record among them). It read the layout ``build/eco1/txp/final.gds`` with the SHA-256 sum
-6af8be1e11486f0cfcc79894d62632fb12a2be30927c8102139a7e8729de72a4. One ``make signoff`` of one commit from a clean
-clone has not yet been run for release 1.2; the runs above ran one by one in one clone (the run record says how).
+(``signoff run signoff/txp_eco1.toml --record``) gave SIGNOFF PASS on the ECO'd layout and wrote its record. In run
+eco 2 (runs/eco_second.rst), one ``make signoff`` from a clean clone of commit 6130ceb built both releases again,
+to the same databases, and gave SIGNOFF PASS on both configurations against their records, with every own check
+on both layouts passing and every view read back. The release run of the sign-off (``signoff run
+signoff/txp_eco1.toml --release``) on that layout gave SIGNOFF PASS with nothing open (31 checks, the record among
+them). It read the layout ``build/eco1/txp/final.gds`` with the SHA-256 sum
+c9ea8397465c8e60f59be35f8f7908c6273cddd3ee00e9838d2dc0cd1d0a6726, which differs from run eco 1's GDS only in the
+creation dates in its headers.
 
 Release 1.2
 -----------
@@ -232,4 +234,5 @@ Known limits
   notes, Clocks). In release 1.2 it is 4.59 ns.
 - Release 1.2 leaves six antenna diodes of removed nets in place with no connection (runs/eco_first.rst).
 - A CONTROL write cut by an APB reset is tested by the patched bench's ``reset_apb`` run from commit 99639f9 on
-  (Santol-TXP verification, Release 1.2 bench). The sign-off runs named above ran the bench before that commit.
+  (Santol-TXP verification, Release 1.2 bench), on the patched RTL and on this release's netlist (gatesim). The
+  full sign-off runs named above ran the bench before that commit.

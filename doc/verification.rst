@@ -401,8 +401,10 @@ With the cut CONTROL write added to ``reset_apb`` (commit 99639f9), the same com
 with the same mutant and coverage figures and the same three survivors. ``reset_apb`` grew from 178 to 287 us of
 simulated time and from 1.5 s to 2.3 s of Verilator wall time. In it 18 of the 28 writes were cut between their
 setup edge and ``apb_pready``, and 16 of those took effect, because the ring domain applies a write about two APB
-cycles after its setup edge. One write was cut before its setup edge and nine had already ended. Gatesim and the
-sign-off of the ECO'd layout have not been run with this phase. The patched bench was also made to fail on four
+cycles after its setup edge. One write was cut before its setup edge and nine had already ended. With this phase,
+``signoff run signoff/txp_eco1.toml --only lock,design,bench,gatesim`` passed every bench run on the ECO'd netlist
+of release 1.2 from four start states (runs/eco_second.rst); the full sign-off run of that layout ran the bench
+before the phase was added. The patched bench was also made to fail on four
 damaged copies of the patched RTL under a build folder: the ingress ignoring bypass_disable (caught by
 ``bypass_off`` and ``control``), the bit not cleared by the ring reset (caught by ``reset_ring``), the bit applied
 24 cycles late (caught by ``control``) and a routing copy of the bit that loads only when the write's response

@@ -357,6 +357,26 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (KLayout deck)
      - 47.0% (layout targets check)
      - eco_first.rst
+   * - eco 2
+     - 6130ceb
+     - ``make signoff`` from a clean clone: SIGNOFF PASS on txp and txp_eco1, every own check passing; databases equal eco 1's
+     - met (read latches at 0.000; edge-triggered +0.212 in release 1.2, +1.040 in release 1.1)
+     - 0
+     - +0.144
+     - 0 (release 1.1's global routing)
+     - 0 (KLayout deck)
+     - 47.0% and 46.9% (layout targets check)
+     - eco_second.rst
+   * - release on eco 2
+     - 6130ceb
+     - ``signoff run signoff/txp_eco1.toml --release`` on run eco 2's layout of release 1.2: SIGNOFF PASS, nothing left out
+     - met (read latches at 0.000; edge-triggered +0.212)
+     - 0
+     - +0.144
+     - -
+     - 0 (KLayout deck)
+     - 47.0% (layout targets check)
+     - eco_second.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven

@@ -14,17 +14,15 @@ empty keep-out at the northeast corner. The ECO's few hundred cells do not show 
 ## Status
 
 Release 1.2 is release 1.1's routed block with the CONTROL register (0x00C, bit 0 bypass_disable) and ID 0x54585002,
-made as an ECO on release 1.1's final database (doc/release.rst). In run eco 1 (runs/eco_first.rst), `signoff run
-signoff/txp_eco1.toml --record` on the ECO'd layout gave `SIGNOFF PASS` with 30 checks passed (frozen and goals
-among them: no start cell moved, 490 cells added, 127 removed, none resized, 1,142 nets rerouted), and it wrote the
-record that runs/signoff.csv now holds for txp_eco1. Every own check on that layout passed (`make eco1-checks`), and
-`make eco1-views` read back every view and found the abstract's pins and outline equal to release 1.1's. The IHP
-netlist runs of the patched RTL (txp_ihp_eco1) gave `SIGNOFF PARTIAL` with every check that they run passing. The
-release run, `signoff run signoff/txp_eco1.toml --release` on the same layout, gave `SIGNOFF PASS` (31 checks, the
-record among them, 2,384 s at 12 cores) with nothing open. These runs ran one by one in one clone, which was brought
-forward from commit to commit as the ECO's stage was mended (runs/eco_first.rst). One `make signoff` of one commit
-from a clean clone, which builds and signs off both releases in one command, has not been run for release 1.2: it is
-open.
+made as an ECO on release 1.1's final database (doc/release.rst). Both releases are signed off. In run eco 2
+(runs/eco_second.rst), one `make signoff` from a clean clone of commit 6130ceb rebuilt release 1.1, ran the ECO on
+its database, and gave `SIGNOFF PASS` on txp (30 checks) and on txp_eco1 (31 checks, the [frozen] table, the goals
+and the record among them: no start cell moved, 490 cells added, 127 removed, none resized, 1,142 nets rerouted).
+Every own check on both layouts passed, and both sets of views were read back, release 1.2's abstract with pins and
+outline equal to release 1.1's. The IHP netlist runs (txp_ihp, txp_ihp_eco1) gave `SIGNOFF PARTIAL` with every
+check that they run passing. The release run, `signoff run signoff/txp_eco1.toml --release` on that layout, gave
+`SIGNOFF PASS` (31 checks, record 23 of 23) with nothing open. Every stage database of run eco 2 equals run eco 1's
+(runs/eco_first.rst), in which the record of txp_eco1 was written with `--record`.
 
 Release 1.1 stays buildable and signed off beside it: `make views` rebuilds its database and signoff/txp.toml
 signs it off. It was signed off in run route 11 (`make signoff` from a clean clone of c04becf, 10,711 s, and the
@@ -40,9 +38,9 @@ typical timing view only, so their timing at ss and ff, the power and the IR dro
 
 ## Targets and results
 
-Figures of release 1.2 are those of run eco 1 (the clone of run eco 1 at commit 8adda74 for the sign-off run and
-779563b for the own checks, with the layout from the ECO stage of commit f5c1f3d); those of release 1.1 are route
-11's (commit c04becf), which run eco 1's rebuild of release 1.1 gave again. Setup is the worst slack of the
+Figures of release 1.2 are those of run eco 1 (runs/eco_first.rst), whose layout run eco 2 (`make signoff` of
+commit 6130ceb) built again to the same databases and signed off with the same record; those of release 1.1 are
+route 11's (commit c04becf), which runs eco 1 and eco 2 gave again. Setup is the worst slack of the
 edge-triggered endpoints; the SRAM read latches are listed apart, since they borrow time and sign-off reads their
 slack as 0.000 ns.
 
@@ -104,13 +102,15 @@ Closed:
   views read back and its abstract equal to release 1.1's in pins and outline, every own check on its layout, the
   release note and the integration notes' register map (doc/release.rst, doc/integration.rst)
 - release 1.1 rebuilt on a new machine from a clean clone in run eco 1: SIGNOFF PASS with route 11's figures
+- sign-off of both releases: one `make signoff` of one commit from a clean clone (run eco 2, 6130ceb) gave SIGNOFF
+  PASS on txp and txp_eco1 with every own check passing, and the release run of txp_eco1 on that layout gave SIGNOFF
+  PASS with nothing open
 
 Open:
-- one `make signoff` of one commit from a clean clone giving SIGNOFF PASS on txp and on txp_eco1, with every own
-  check: the steps have passed one by one (run eco 1), the single command has not been run for release 1.2
 - the ECO leaves six antenna diodes of removed nets in place with no connection (runs/eco_first.rst)
-- a CONTROL write cut by an APB reset is tested on the patched RTL (bench `reset_apb`, commit 99639f9), but not yet
-  on the ECO'd netlist (gatesim)
+- a CONTROL write cut by an APB reset is tested (bench `reset_apb`, commit 99639f9) on the patched RTL with mutants
+  and coverage, and on the ECO'd netlist (gatesim, runs/eco_second.rst), but came after run eco 2's commit, so no
+  full sign-off run has run it
 - the worst edge-triggered setup slack at ss fell from +1.040 ns to +0.212 ns, on u_regs.rsp_rdata[1]_reg/D, an
   input that the ECO drives from its copied read multiplexer; the stage repairs setup only where it is negative
 - the ring_clk insertion delay is 4.57 ns at ss (mean) in both releases. Run clock 2 (runs/clock_second.rst) found
