@@ -55,13 +55,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=verdicts",
+      "+test=verdicts,short",
       "+test=close",
       "+test=arbiter",
       "+test=collide",
-      "+test=short",
-      "+test=add",
-      "+test=registers",
+      "+test=add,registers",
+      "+test=bypass_off",
+      "+test=control",
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_apb",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",

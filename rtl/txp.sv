@@ -105,6 +105,7 @@ module txp #(
   logic         byp_hold;
   logic         transit_idle;
   logic         add_active;
+  logic         bypass_disable;
 
   // DROP STREAM
   logic         dp_valid;
@@ -210,6 +211,7 @@ module txp #(
     .admit_secondary(admit_secondary),
     .transit_idle   (transit_idle),
     .add_active     (add_active),
+    .bypass_disable (bypass_disable),
     .qw_valid       (qw_valid),
     .qw_queue       (qw_queue),
     .qw_start       (qw_start),
@@ -451,6 +453,7 @@ module txp #(
     .thresh_low         (thresh_low),
     .thresh_high        (thresh_high),
     .thresh_full        (thresh_full),
+    .bypass_disable     (bypass_disable),
     .grp_wr_en          (grp_wr_en),
     .grp_wr_index       (grp_wr_index),
     .grp_wr_addr        (grp_wr_addr),

@@ -25,6 +25,7 @@ module txp_ingress #(
   input  logic         admit_secondary,
   input  logic         transit_idle,
   input  logic         add_active,
+  input  logic         bypass_disable,
 
   output logic         qw_valid,
   output logic         qw_queue,
@@ -383,7 +384,7 @@ module txp_ingress #(
   logic queue_quiet;
 
   assign queue_quiet = transit_idle & !s3_queue & !qw_valid;
-  assign bypass_open_next = !add_active & !(head & go_queue) & (bypass_open | queue_quiet);
+  assign bypass_open_next = !add_active & !bypass_disable & !(head & go_queue) & (bypass_open | queue_quiet);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -20,6 +20,7 @@ module txp_regs #(
   output logic [9:0]  thresh_low,
   output logic [9:0]  thresh_high,
   output logic [9:0]  thresh_full,
+  output logic        bypass_disable,
 
   // Group table
   output logic        grp_wr_en,
@@ -37,7 +38,7 @@ module txp_regs #(
 );
 
   localparam int COUNTERS = 19;
-  localparam logic [31:0] BLOCK_ID = 32'h5458_5001;
+  localparam logic [31:0] BLOCK_ID = 32'h5458_5002;
 
   logic [9:0]  word;
   logic [5:0]  group_index;
@@ -45,6 +46,7 @@ module txp_regs #(
   logic        sel_id;
   logic        sel_station_lo;
   logic        sel_station_hi;
+  logic        sel_control;
   logic        sel_thresh_low;
   logic        sel_thresh_high;
   logic        sel_thresh_full;
@@ -70,7 +72,7 @@ module txp_regs #(
 
   logic [2:0]  response_wait;     // req_valid delayed over the table read-back
   logic        response_clk;
-  logic [10:0] read_source;       // registered read decode, one bit per source
+  logic [11:0] read_source;       // registered read decode, one bit per source
   logic [4:0]  read_count;        // registered counter index
   logic        read_error;
   logic [31:0] read_data;
@@ -83,6 +85,7 @@ module txp_regs #(
   assign sel_id = word == 10'h000;
   assign sel_station_lo = word == 10'h001;
   assign sel_station_hi = word == 10'h002;
+  assign sel_control = word == 10'h003;
   assign sel_thresh_low = word == 10'h004;
   assign sel_thresh_high = word == 10'h005;
   assign sel_thresh_full = word == 10'h006;
@@ -93,7 +96,8 @@ module txp_regs #(
   assign sel_group_hi = sel_group & req_addr[2];
   assign sel_count = (req_addr[11:8] == 4'h3) & (req_addr[7:2] < 6'(COUNTERS));
 
-  assign writable = sel_station_lo | sel_station_hi | sel_thresh_low | sel_thresh_high | sel_thresh_full | sel_group;
+  assign writable = sel_station_lo | sel_station_hi | sel_control | sel_thresh_low | sel_thresh_high | sel_thresh_full
+                  | sel_group;
   assign readable = writable | sel_id | sel_occupancy | sel_groups | sel_count;
   assign write_accept = req_valid & req_write & writable;
 
@@ -129,6 +133,16 @@ module txp_regs #(
       station <= '0;
     end else begin
       station <= {req_wdata[15:0], staging};
+    end
+  end
+
+  // CONTROL
+  // An enable flop rather than a gated one, so that the register adds no clock gate to the frozen clock tree.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass_disable <= 1'b0;
+    end else if (write_accept & sel_control) begin
+      bypass_disable <= req_wdata[0];
     end
   end
 
@@ -219,9 +233,9 @@ module txp_regs #(
       read_count <= 5'd0;
       read_error <= 1'b0;
     end else begin
-      read_source <= {11{~req_write}} & {sel_count, sel_group_hi, sel_group_lo, sel_groups, sel_occupancy,
-                                         sel_thresh_full, sel_thresh_high, sel_thresh_low, sel_station_hi,
-                                         sel_station_lo, sel_id};
+      read_source <= {12{~req_write}} & {sel_control, sel_count, sel_group_hi, sel_group_lo, sel_groups,
+                                         sel_occupancy, sel_thresh_full, sel_thresh_high, sel_thresh_low,
+                                         sel_station_hi, sel_station_lo, sel_id};
       read_count <= req_addr[6:2];
       read_error <= req_write ? ~writable : ~readable;
     end
@@ -237,7 +251,8 @@ module txp_regs #(
                    | ({32{read_source[7]}} & 32'(GROUP_ENTRIES))
                    | ({32{read_source[8]}} & grp_rd_addr[31:0])
                    | ({32{read_source[9]}} & {grp_rd_valid, 15'd0, grp_rd_addr[47:32]})
-                   | ({32{read_source[10]}} & count_value[read_count]);
+                   | ({32{read_source[10]}} & count_value[read_count])
+                   | ({32{read_source[11]}} & {31'd0, bypass_disable});
 
   // RESPONSE
   // Writes take effect at the edge that samples req_valid. The response is loaded three edges later, once the
