@@ -440,6 +440,90 @@ and should be left unloaded or taken to the chip's test multiplexer. In ``scan_m
 bypassed, so the reset ports reach every flop directly. The order of each chain is written by the scan stage to
 ``scan_chains.txt`` in the build folder, beside the views but not one of them.
 
+Spare cells
+-----------
+
+The block carries spare cells for metal-only ECOs, in small islands over the standard-cell area. They are placed
+after the scan chains are stitched and before the clock tree, and no later stage moves, resizes or removes them.
+
+The islands lie where the registers are. The spare stage cuts the core into 250 um squares and puts an island at the
+centroid of the registers of every square that holds any, kept 20 um clear of the macros. A register that is then
+still more than 250 um from every island centre gets an island of its own. Every island holds the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - kit cells
+     - in each island
+   * - scan flip-flop with reset
+     - sky130_fd_sc_hd__sdfrtp_1
+     - 2
+   * - nand2, nor2, inverter, buffer
+     - nand2_2, nor2_2, inv_2, buf_2
+     - 1 each
+   * - mux2, and2, or2, xor2
+     - mux2_1, and2_1, or2_1, xor2_1
+     - 1 each
+   * - tie cell
+     - sky130_fd_sc_hd__conb_1
+     - 12
+
+On release 2.0's placement the spare stage gives the figures below. Of the 50 islands, 39 lie in the spine between
+the two macro rows, 4 in the north channel above the north row, 4 in the south channel below the south row and 3 in
+the drop field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0, spare stage
+   * - islands
+     - 50, 49 from the squares and 1 for reach
+   * - spare cells
+     - 500 (100 flops and 400 gates), 1.14% of the 43,795 logic cells
+   * - tie cells
+     - 600
+   * - register farthest from an island centre
+     - 239 um (Manhattan)
+   * - cell farthest from its island centre
+     - 18.9 um
+
+- Every spare input is tied low from a tie cell's LO output, except RESET_B of the flops, which is tied high from
+  HI. A spare flop has CLK, SCE, SCD and D tied low, so it is on no clock tree and in no scan chain, and is not
+  among the scan flip-flops counted above. Outputs are open.
+- A tie output drives two spare pins at most. The ECO stage splits every longer tie net, and would then repair a
+  layout that needs nothing.
+- A spare is named ``spare_ISLAND_ROLE`` (``spare_12_nand2``, ``spare_12_flop_0``), its tie cells
+  ``spare_ISLAND_tie_N`` and their nets ``spare_ISLAND_tie_N_low`` and ``spare_ISLAND_tie_N_high``.
+- The spares are FIRM, and every spare cell and tie net is dont_touch, so that the tree builder and the resizer
+  leave them alone.
+- The chain checks of ``make check-scan-shift`` and ``make check-layout-targets`` count the spare flops apart. A
+  spare flop on no chain, with SCE, SCD and D tied low, RESET_B tied high and CLK tied, passes. Any other state of a
+  spare flop fails.
+
+The finish stage writes ``txp_spares.txt`` with the views. It lists every spare and tie cell with its kit cell and
+the centre of its outline in um. The list is handed over with the views and must stay with them, because an ECO on
+the chip's copy of the block starts from it.
+
+A metal-only ECO changes wires and vias only, so every cell keeps its place. For each cell that the ECO needs:
+
+#. Take a free cell of that function from the nearest island in ``txp_spares.txt``.
+#. Clear dont_touch on the spare and on the tie nets of the pins to be used (``setDoNotTouch 0`` in OpenDB). While
+   either is set, OpenDB refuses to disconnect the pin (ODB-0370 for the cell, ODB-0372 for the net).
+#. Unhook those pins from their tie nets and connect them to the ECO's nets. Unused inputs stay tied, and so does any
+   other spare pin on the same tie net.
+#. For a flop, connect CLK to the nearest leaf of its clock (a ``clock_cluster_*`` buffer or a clock gate's
+   ``*_drive`` buffer of ``ring_clk``, or of ``apb_clk`` for an APB register), RESET_B to the reset net of its
+   domain (or leave it tied high for a register without reset) and SCE to the scan enable net of the flops beside
+   it. Stitch it into the nearest chain, with SCD from the
+   flop before it and Q to the SCD of the flop after it, and write the chain list and order again.
+#. Rename every used cell out of ``spare_``, so that the spare list and the chain checks count it as logic.
+#. Route the changed nets alone: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each changed net,
+   ``global_route -end_incremental``, then ``detailed_route``.
+#. Run sign-off and the own checks again, and write ``txp_spares.txt`` again with the views, so that it lists only
+   what is still spare.
+
 Not checked
 -----------
 

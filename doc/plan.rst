@@ -209,19 +209,10 @@ interface its window at the ports.
 A read of CONTROL goes through the registered read decode, which gains one select bit. The change adds two
 flip-flops (the bit and its read select) and no clock gate.
 
-The change is made as an ECO on release 1.1's routed database. The RTL stays as frozen and the change is a patch
-that the build applies to a copy. The patched RTL is synthesized with the frozen synthesis script, and the two
-netlists are compared with Yosys (equiv_make, equiv_simple, equiv_induct) over the wires that both name. A proof
-there may stop at a changed net and take it as equal, so every net that the unproven nets or the new registers reach
-through logic counts as changed. Each register, latch, clock gate or macro input on such a net gets its fan-in cone
-from the new netlist, down to named nets of both netlists outside that set. Gates left without a load are removed.
-The two new flip-flops become scan flip-flops under their own names. Their clock, reset and scan enable are the new
-netlist's nets (ring_clk, the ring reset, scan_en), each taken from the nearest buffer of its tree in the routed
-database, and a clock pin only from a buffer that already clocks flip-flops with no clock gate between. Each new
-flip-flop is inserted into a chain after its nearest ring-domain flip-flop. Release 1.1 has six chains of 995 and two
-of 994, so two more flip-flops keep them well within 5% of the shortest. New cells are placed in free sites with every
-existing cell locked, fill is removed before and put back after, only the nets whose pins changed are routed again,
-and the frozen repair stage then fixes what the new nets miss.
+Release 1.2 made the change as an ECO on release 1.1's routed database, with the RTL as frozen and the change as
+a patch that the build applied to a copy. Release 2.0 is a full-layer build, so the patch is written back into the
+RTL and the ECO's scripts leave the flow. That is the only RTL change after the first freeze, and commit d58bc4f is
+the RTL freeze of release 2.0. Function, register map and ID are release 1.2's.
 
 Clocking and reset
 ------------------
@@ -263,20 +254,99 @@ Clock tree
 
 Every register sits one cell below the tree: a clock gate copy for each cluster of its registers (at most 16 within
 a half perimeter of 400 um, each copy followed by a clkbuf_16), or a clkbuf_16 cluster cell for the ungated ones.
-The tree builder sees only these cells as sinks. It splits the die until a region holds six of them at most, and
-each of its buffers is then moved to the centre of the cells that it drives, from the leaves up, and kept 20 um
-clear of the macros. A buffer left with a single load is removed. The root buffer of each clock is placed at the
-clock pin, so that the root drives the trunk to the centre of the die and the chip's clock driver sees a short
-net. A cluster cell whose pins then span more than
-200 um of half perimeter is split by position, each further part with a twin on the same input net (a clock gate
-with a copy of the gate), since routed leaf nets up to 200 um stay under 0.18 ns of slew at ss and 150 ps at tt.
-Delay cells ahead of the cluster cells balance the arrivals at ss, and the clock nets are
-routed on met3 and met4 with the global router's resistance-aware mode. Without that mode the router detoured the
-tree round the crowded band below the north row on met1 and met2. Each SRAM wrapper's read latches and clk1
-inverter hang from a root buffer of their own, with a delay cell ahead of the inverter so that the latches close
-before clk1 rises, by 0.15 ns at the tree stage and 0.10 ns after global routing at least. The delay cell sits at
-the macro's clk1 pin. Where it would stretch the latches' net beyond 200 um of half perimeter, a feed buffer
-beside the root, on the root's input net, drives it alone, so the clk1 path keeps the same number of stages.
+A cluster cell whose pins span more than 200 um of half perimeter is split by position, each further part with a
+twin on the same input net (a clock gate with a copy of the gate), since routed leaf nets up to 200 um stay under
+0.18 ns of slew at ss and 150 ps at tt. Each SRAM's clk0 gets a cluster cell of its own at the pin. Each SRAM
+wrapper's read latches and clk1 inverter hang from a read root of their own, with a delay cell ahead of the
+inverter so that the latches close before clk1 rises, by 0.15 ns at the tree stage and 0.10 ns after global
+routing at least. Where the delay cell would stretch the latches' net beyond 200 um, a feed buffer beside the root,
+on the root's input net, drives it alone, so the clk1 path keeps the same number of stages.
+
+The tree above the cluster cells is drawn by the tree stage itself, and the tool's tree builder is not used. Every
+tree cell is a clkbuf_16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - drives
+   * - root
+     - at the clock pin on the north edge, x = 1,327 um for ``ring_clk``
+     - the trunk, 540 um south through the 66 um channel between P0 and P1, and the sector drivers
+   * - sector driver
+     - at the hub, 30 um below the north row's lowest edge, or beside the root for a sector nearer the pin
+     - one wire to the centre of its sector's taps, where the sector's branch drivers sit
+   * - branch driver
+     - at the sector's centre
+     - one wire to its tap
+   * - tap
+     - at the centre of its cluster cells
+     - up to 16 cluster cells within 400 um of half perimeter
+   * - cluster cell
+     - gate copy and drive buffer, cluster buffer, read root or clk0 buffer
+     - the registers, latches or macro pin
+
+The taps come from halving the cluster cells across the longer side of their box, as the registers are clustered,
+until a part holds 16 cells or fewer within 400 um. The sectors come from halving the taps the same way until a
+part holds ten or fewer. Hub, taps and sectors are all found by query of the placed database, so the tree follows
+the floorplan. No buffer drives more than one long wire, since the builder's forks of two to four branches of
+several hundred microns took 0.5 to 0.85 ns a stage in run clock 2.
+
+A stage's delay at ss follows from its load. For a clkbuf_16 at 100 C and 1.60 V we take
+
+    d = 0.21 ns + 1.0 ns/pF x C + 0.35 x (input slew - 0.05 ns),  output slew about 1.5 ns/pF x C
+
+from the kit's Liberty. The clock layers met3 and met4 carry 0.23 and 0.19 fF/um at ss by the extraction rules, so
+we use 0.21 fF/um, and 0.21 ohm/um. A clkbuf_16 input is 7.9 fF and a sdlclkp_4 clock input 4.2 fF. Wire resistance
+adds at most 0.09 ns on a 2.2 mm sector wire, so each sector wire is driven in one stage: a repeater would add its
+own 0.21 ns and save less than that in load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, latest path
+     - load
+     - expected at ss
+   * - root
+     - trunk 0.11 pF, 16 sector drivers 0.13 pF
+     - 0.47 ns, slew 0.36 ns
+   * - sector driver, hub to the southeast sector
+     - 2.2 mm of wire 0.46 pF, 8 branch drivers 0.06 pF
+     - 0.85 ns, slew 0.8 ns
+   * - branch driver
+     - 100 to 300 um of wire, one tap
+     - 0.50 ns, of which 0.26 ns is the slew of the sector wire
+   * - tap
+     - 16 cluster cells, about 400 um of wire, 0.17 pF
+     - 0.39 ns
+   * - gate copy and drive buffer
+     - run route 10's mean
+     - 0.67 ns
+   * - latest register
+     -
+     - 2.9 ns from the pin, 3.0 ns with the clock port's driver and the pin wire
+
+The taps near the hub reach their registers in about 1.4 ns. A delay cell ahead of each early tap then brings it
+to within 0.08 ns of the latest, and the cluster cells below each tap are balanced the same way, so at the tree
+stage the mean insertion delay is the latest path's plus up to the tolerance, about 3.1 ns, with a spread of 0.3 ns
+(placement estimates). Run route 12 came out 0.18 ns lower once routed, which gives about 2.9 ns at sign-off.
+
+Routed arrivals part from the placement estimates by branch: in run route 12 by 0.47 ns from one branch to
+another (standard deviation 0.103 ns), which took the register skew from 0.30 ns at the tree stage to 0.64 ns.
+The route stage therefore balances the taps again on the global routes' parasitics, before its timing repair. Each
+round changes only the delay cell ahead of a tap, swapped for one of seven sizes (0.15 to 0.80 ns nominal at ss),
+added or removed, and routes only those nets again, so the routes that it was measured on stay. We expect the
+routed skew to stay near the tree stage's 0.3 ns, within the 0.50 ns target.
+
+The read latch relation holds within each wrapper: latches and clk1 share the read root, and a tap delay cell sits
+above the root, where it moves both alike. A shorter tree above the root also cuts the derate spread that the
+delay cell ahead of the inverter has to cover. ``apb_clk`` gets a tree of its own by the same rules, with a root at
+its own pin. The port budgets are taken against the mean register arrival, so a shorter tree moves them with it. Hold at
+an input port register still carries the 5% late derate on its whole clock path, about 0.23 ns at 4.6 ns of
+insertion and 0.16 ns at 3.3 ns, so the hold buffers on the inputs should fall. The clock nets are routed on met3 and met4
+with the global router's resistance-aware mode. Without that mode the router detoured the tree round the crowded
+band below the north row on met1 and met2.
 
 Crossings carry a set_max_delay of one ring period (12.5 ns).
 

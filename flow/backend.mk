@@ -18,7 +18,7 @@ VIEWS := $(addprefix $(FLOW_BUILD)/views/,txp.v txp.sdc txp.lef \
 	txp_ss_100C_1v60.lib txp_tt_025C_1v80.lib txp_ff_n40C_1v95.lib \
 	txp_ss_100C_1v60.spef txp_tt_025C_1v80.spef txp_ff_n40C_1v95.spef)
 
-.PHONY: scan-stitch cts global-route route finish eco backend
+.PHONY: scan-stitch spares cts global-route route finish eco backend
 
 backend: finish eco
 
@@ -28,9 +28,15 @@ $(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/place.odb flow/scan_stitch.tcl $(BA
 	$(call BACKEND_STAGE,scan_stitch,scan_stitch)
 	cat $(FLOW_BUILD)/scan_chains.txt
 
+# SPARE CELLS
+spares: $(FLOW_BUILD)/spares.odb
+$(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/scan_stitch.odb flow/spares.tcl $(BACKEND_COMMON)
+	$(call BACKEND_STAGE,spares,spares)
+	grep -h "^spares:" $(FLOW_BUILD)/spares.log
+
 # CLOCK TREE
 cts: $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/scan_stitch.odb flow/cts.tcl $(BACKEND_COMMON) $(BACKEND_SDC)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/spares.odb flow/cts.tcl $(BACKEND_COMMON) $(BACKEND_SDC)
 	$(call BACKEND_STAGE,cts,cts)
 	grep -h "^clock:" $(FLOW_BUILD)/cts.log
 
@@ -70,7 +76,7 @@ IHP_BUILD ?= build/ihp
 IHP_SDC ?= constraints/ihp/txp_ihp.sdc
 IHP_VIEWS := $(FLOW_BUILD)/views/ihp/txp_ihp.v $(FLOW_BUILD)/views/ihp/txp_ihp.sdc
 VIEWS_JOBS ?= 4
-VIEWS += $(FLOW_BUILD)/views/txp_supply.v $(FLOW_BUILD)/views/txp_shift.sdc
+VIEWS += $(FLOW_BUILD)/views/txp_supply.v $(FLOW_BUILD)/views/txp_shift.sdc $(FLOW_BUILD)/views/txp_spares.txt
 
 .PHONY: views
 

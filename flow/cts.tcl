@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/backend_common.tcl
 suppress_message ORD 2011
-read_db $build/scan_stitch.odb
+read_db $build/spares.odb
 load_timing
 set block [ord::get_db_block]
 set reports $build/cts
@@ -16,7 +16,6 @@ set cluster_master sky130_fd_sc_hd__clkbuf_16
 set drive_master sky130_fd_sc_hd__clkbuf_16
 set read_root_master sky130_fd_sc_hd__clkbuf_16
 set root_master sky130_fd_sc_hd__clkbuf_16
-set tree_masters {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # Read clock delay cells in the order of their falling delay at ff, where the latch margin is smallest.
 set read_delays {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlymetal6s6s_1
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__dlygate4sd3_1}
@@ -117,119 +116,11 @@ foreach root {ring_clk apb_clk} {
 }
 puts "clock: [llength $gates] gates with $copies copies, $cluster_count register clusters, $wrapper_number read clock roots"
 
-# CLOCK TREE
-# The tree builder balances the cluster cells as plain sinks, without a tree of its own under them.
-foreach sink [cluster_cells] {
-    set cell [$sink getInst]
-    set output [expr {[$cell findITerm X] ne "NULL" ? [$cell findITerm X] : [$cell findITerm GCLK]}]
-    cts::set_skip_clock_nets [$output getNet]
-}
-foreach gate [gate_cells] {
-    cts::set_skip_clock_nets [[[$block findInst [$gate getName]_drive] findITerm X] getNet]
-}
-foreach cell $read_delay_cells {
-    cts::set_skip_clock_nets [[$cell findITerm X] getNet]
-}
-
-# The tree builder splits the die until a region holds no more sinks than the design's fanout limit, or 15
-# without a smaller one, and its leaf buffers then drove up to 17 cluster cells over 1.4 mm (run route 2). A
-# limit of 6 for the tree alone gives one level more and short leaf nets. Obstruction-aware placement of the
-# tree's buffers is off, since it moved the whole western half of the tree east of the descriptor SRAM, up to
-# 1,450 um from the cells that each buffer drives, and those nets reached 2.6 ns of slew once routed.
-set tree_fanout 6
-set_max_fanout $tree_fanout [current_design]
-set_placement_padding -masters [lindex $kit_tie 0] -left 1 -right 1
-detailed_placement
-clock_tree_synthesis -root_buf $root_master -buf_list $tree_masters -sink_clustering_enable -repair_clock_nets \
-    -no_insertion_delay -dont_use_dummy_load -no_obstruction_aware
-detailed_placement
-
-# TREE BUFFERS
-# The builder places its buffers on an H-tree drawn over the die, and many of those points fall inside an SRAM.
-# Each buffer moves to the centre of what it drives instead, from the leaves up, so that no net of the tree
-# reaches further than its own loads.
-set tree_buffers [dict create]
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} { dict set tree_buffers [$inst getName] $inst }
-}
-set depth [dict create]
-set pending [dict keys $tree_buffers]
-while {[llength $pending] > 0} {
-    set waiting {}
-    foreach name $pending {
-        set level 0
-        set ready 1
-        foreach load [loads_of [[[dict get $tree_buffers $name] findITerm X] getNet]] {
-            set child [[$load getInst] getName]
-            if {![dict exists $tree_buffers $child]} { continue }
-            if {![dict exists $depth $child]} { set ready 0; break }
-            set level [expr {max($level, [dict get $depth $child] + 1)}]
-        }
-        if {$ready} { dict set depth $name $level } else { lappend waiting $name }
-    }
-    if {[llength $waiting] == [llength $pending]} { error "clock tree buffers drive each other in a loop" }
-    set pending $waiting
-}
-foreach name [lsort -command {apply {{a b} { expr {[dict get $::depth $a] - [dict get $::depth $b]} }}} \
-        [dict keys $depth]] {
-    set inst [dict get $tree_buffers $name]
-    place_at $inst {*}[centre [loads_of [[$inst findITerm X] getNet]]]
-}
-detailed_placement
-set distances {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} { continue }
-    set output [$inst findITerm X]
-    lassign [location $output] x y
-    lassign [centre [loads_of [$output getNet]]] load_x load_y
-    lappend distances [list [expr {(abs($x - $load_x) + abs($y - $load_y)) / 1000.0}] [$inst getName]]
-}
-set distances [lsort -real -decreasing -index 0 $distances]
-puts [format "clock: %d tree buffers, farthest %.0f um from the centre of its loads (%s)" [llength $distances] \
-    {*}[lindex $distances 0]]
-
-# The builder puts a buffer with a single load on each branch of its second level. Moved to the centre of that
-# load, it drives no wire and only adds its own delay, 0.33 ns at ss on every ring_clk path (run route 3), so it
-# goes and its load takes its input net.
-set removed {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} { continue }
-    set output_net [[$inst findITerm X] getNet]
-    set loads [loads_of $output_net]
-    if {[llength $loads] != 1} { continue }
-    lappend removed [$inst getName]
-    set input_net [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    move_loads $loads $input_net
-}
-puts "clock: [llength $removed] tree buffers with a single load removed: [lsort $removed]"
-
-# CLOCK ROOTS
-# The builder puts each root at the centre of its tree. The ring_clk root sat about 1,240 um below its pin on the
-# north edge, so the chip's clock driver carried that wire, with 0.66 ns at ss and a slew of 0.81 ns into the root
-# (run route 8). Each root moves to its pin and drives the wire itself, which took 0.44 ns off the mean ring_clk
-# arrival at ss at the tree stage (run clock 1).
-foreach clock {ring_clk apb_clk} {
-    set root [$block findInst clkbuf_0_$clock]
-    set pin [lindex [[$block findBTerm $clock] getBPins] 0]
-    set box [$pin getBBox]
-    place_at $root [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-detailed_placement
-foreach clock {ring_clk apb_clk} {
-    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-    lassign [location [[$block findInst clkbuf_0_$clock] findITerm A]] x y
-    puts [format "clock: %s root %.0f um from its pin" $clock \
-        [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0}]]
-}
-
 # LEAF NETS
 # A leaf net's slew follows its wire more than its pin count. On run route 3, routed leaf nets of up to 200 um
 # half perimeter reached at most 0.18 ns at ss (about 0.12 ns at tt), and those of 200 to 520 um up to 0.26 ns,
 # beyond the 150 ps clock pin limit at tt. A leaf driver whose pins span more than 200 um is split by position,
-# and each further part gets a twin of the driver on the same input net. The twins are made after the tree, so
-# that the builder balances as few sinks as before, which kept the tree one level shallower.
+# and each further part gets a twin of the driver on the same input net.
 set leaf_span 200.0                    ;# um, half perimeter
 set leaf_twins 0
 set read_feeds {}
@@ -296,6 +187,111 @@ foreach inst [$block getInsts] {
 puts "clock: $leaf_twins leaf drivers split for nets over $leaf_span um, [expr {[llength $read_feeds] / 2}] read delay cells fed apart"
 detailed_placement
 
+# CLOCK TREE
+# Each clock is distributed by its own tree, drawn from where its cluster cells lie. The root sits at the clock
+# pin on the north edge. The ring_clk trunk runs south through the channel between P0 and P1 to a hub below the
+# north row. A tap drives the cluster cells of a region, found by halving the cells across the longer side of
+# their box as the registers were clustered. The taps are grouped into sectors the same way, and a sector
+# driver at the hub drives one wire to the sector's centre, where a branch driver for each of its taps drives
+# the wire to that tap. No buffer drives more than one long wire, since on this kit a clkbuf_16 stage at ss
+# costs about 0.24 ns plus 1 ns for each pF, and the builder's forks of two to four long branches took 0.5 to
+# 0.85 ns a stage (run clock 2). Wire resistance adds little on met3 and met4, so a sector wire of up to 2.5 mm
+# is driven in one stage. Sectors nearer the pin than the hub, such as the write registers in the north
+# channel, start beside the root.
+set tap_limit 16
+set tap_span 400.0                     ;# um, half perimeter of a tap's cluster cells
+set sector_limit 12                    ;# taps
+set sector_reach 2500.0                ;# um, longest wire that one sector stage drives
+set tree_master sky130_fd_sc_hd__clkbuf_16
+set dbu [$block getDbUnitsPerMicron]
+
+set north_row {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] > [[$block getCoreArea] yMax] - 200 * $dbu} {
+        lappend north_row [[$inst getBBox] yMin]
+    }
+}
+set hub_y [expr {[tcl::mathfunc::max {*}$north_row] - 30 * $dbu}]
+
+foreach clock {ring_clk apb_clk} {
+    set net [$block findNet $clock]
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {[$box yMin] - 10 * $dbu}]
+
+    # Taps
+    set tap_inputs {}
+    set number 0
+    foreach region [clusters [loads_of $net] $tap_limit $tap_span] {
+        set tap [drive_through $tree_master clock_tap_${clock}_$number $net $region]
+        lappend tap_inputs [$tap findITerm A]
+        incr number
+    }
+
+    # Sectors with their branch drivers, and repeaters along an L from the hub or the pin
+    set sector_inputs {}
+    set repeaters 0
+    set longest 0
+    set number 0
+    foreach sector [clusters $tap_inputs $sector_limit] {
+        lassign [centre $sector] sector_x sector_y
+        set branch_inputs {}
+        set part 0
+        foreach tap_input $sector {
+            set branch [drive_through $tree_master clock_branch_${clock}_${number}_$part $net [list $tap_input]]
+            place_at $branch $sector_x $sector_y
+            lappend branch_inputs [$branch findITerm A]
+            incr part
+        }
+        set from_y [expr {abs($sector_y - $pin_y) < abs($sector_y - $hub_y) ? $pin_y : $hub_y}]
+        set run [expr {abs($sector_x - $pin_x)}]
+        set length [expr {$run + abs($sector_y - $from_y)}]
+        set longest [expr {max($longest, $length / double($dbu))}]
+        set stages [expr {int(ceil($length / double($dbu) / $sector_reach))}]
+        set loads $branch_inputs
+        for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+            set along [expr {$stage / double($stages) * $length}]
+            if {$along <= $run} {
+                set x [expr {$pin_x + ($sector_x > $pin_x ? $along : -$along)}]
+                set y $from_y
+            } else {
+                set x $sector_x
+                set y [expr {$from_y + ($sector_y > $from_y ? 1 : -1) * ($along - $run)}]
+            }
+            set repeater [drive_through $tree_master clock_repeater_${clock}_${number}_$stage $net $loads]
+            place_at $repeater $x $y
+            set loads [list [$repeater findITerm A]]
+            incr repeaters
+        }
+        set driver [drive_through $tree_master clock_sector_${clock}_$number $net $loads]
+        place_at $driver $pin_x $from_y
+        lappend sector_inputs [$driver findITerm A]
+        incr number
+    }
+    set root [drive_through $root_master clock_root_$clock $net $sector_inputs]
+    place_at $root $pin_x $pin_y
+    puts [format "clock: %s tree of %d sectors, %d taps, %d repeaters, longest sector wire %.0f um" $clock $number \
+        [llength $tap_inputs] $repeaters $longest]
+}
+set_placement_padding -masters [lindex $kit_tie 0] -left 1 -right 1
+detailed_placement
+
+# Stage delays at ss along the path to the latest register
+proc tree_path {pin} {
+    set stages {}
+    set net [$pin getNet]
+    while {[set driver [driver_of $net]] ne "NULL"} {
+        set cell [$driver getInst]
+        set input [expr {[$cell findITerm A] ne "NULL" ? [$cell findITerm A] : [$cell findITerm CLK]}]
+        set time_in [arrival [get_pins [$input getName]] rise max ss "ring_clk ^"]
+        set time_out [arrival [get_pins [$driver getName]] rise max ss "ring_clk ^"]
+        set stages [linsert $stages 0 [format "    %-44s %-32s %3d loads %7.3f ns" [$cell getName] \
+            [[$cell getMaster] getName] [llength [loads_of $net]] [expr {$time_out - $time_in}]]]
+        set net [$input getNet]
+    }
+    return [join $stages \n]
+}
+
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -304,9 +300,31 @@ set_max_fanout $::max_fanout [current_design]
 estimate_parasitics -placement
 
 # BALANCE
+# Taps first, each delayed as a whole until its latest register meets the latest of its clock, then the cluster
+# cells below each tap. A delay cell ahead of a tap drives that tap alone.
 set sinks [cluster_cells]
 set targets [dict map {clock arrivals} [cluster_arrivals $sinks] { tcl::mathfunc::max {*}[dict values $arrivals] }]
+set taps [tap_regions]
+set latest [tap_latest $taps]
+write_taps $taps $latest $reports.taps_before.rpt "wires estimated from placement, before balancing"
+set tap_delays 0
 for {set round 0} {$round < 6} {incr round} {
+    set changes 0
+    dict for {tap entry} $taps {
+        set early [expr {[dict get $targets [lindex $entry 0]] - [dict get $latest $tap]}]
+        if {$early > $balance_tolerance && [set cell [balance_cell $early $balance_tolerance]] ne ""} {
+            set input [$tap findITerm A]
+            drive_through $cell clock_tap_balance_$tap_delays [$input getNet] [list $input]
+            incr tap_delays
+            incr changes
+        }
+    }
+    if {$changes == 0} { break }
+    estimate_parasitics -placement
+    set latest [tap_latest $taps]
+}
+puts "clock: $tap_delays tap delay cells in $round rounds"
+for {set round 0} {$round < 10} {incr round} {
     if {[balance_round $sinks $targets $balance_tolerance clock_balance] == 0} { break }
     estimate_parasitics -placement
 }
@@ -320,6 +338,19 @@ foreach {feed root} $read_feeds {
 detailed_placement
 estimate_parasitics -placement
 clock_spread
+set latest ""
+foreach inst [$block getInsts] {
+    if {![string match *__s*df* [[$inst getMaster] getName]]} { continue }
+    set pin [$inst findITerm CLK]
+    if {[catch {arrival [get_pins [$pin getName]] rise max ss "ring_clk ^"} time]} { continue }
+    if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time $pin] }
+}
+write_taps $taps [tap_latest $taps] $reports.taps.rpt "wires estimated from placement"
+set channel [open $reports.latest_path.rpt w]
+puts $channel [format "latest ring_clk register %s at %.3f ns at ss, wires estimated from placement" \
+    [[lindex $latest 1] getName] [lindex $latest 0]]
+puts $channel [tree_path [lindex $latest 1]]
+close $channel
 
 # READ LATCH MARGIN
 # The delay cell ahead of each read clock inverter is the smallest that leaves the margin everywhere.

@@ -59,7 +59,7 @@ proc summary {label found} {
 }
 
 # ROUTED LAYOUT
-file delete $reports.drc.rpt
+file delete $reports.drc.rpt {*}[glob -nocomplain $reports.congestion.*.rpt]
 extract route
 read_db $build/route.odb
 load_timing
@@ -139,6 +139,48 @@ proc route_details {} {
     detailed_route -output_drc $reports.drc.rpt -verbose 1
 }
 
+# INCREMENTAL GLOBAL ROUTE
+# Each incremental route names its congestion report at its start, to work around an OpenROAD fault. The router
+# takes the name only when a route sets it up, as -start_incremental does on a routed layout, and keeps a pointer
+# to the freed name after the command, so a name given with -end_incremental was lost and the next route wrote its
+# report under a garbage name in the working folder (run eco 1).
+proc congestion_report {label} {
+    global reports
+    return $reports.congestion.[string map {" " _} $label].rpt
+}
+
+# The router replaces its congestion markers only when it finds congestion, and writes the report from whatever
+# markers the block holds, so those of an earlier route, saved in route.odb too, are removed first.
+proc start_route {label} {
+    set report [congestion_report $label]
+    file delete $report
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+    global_route -start_incremental -resistance_aware -congestion_report_file $report
+}
+
+# The overflow is read from the router's own table, as in the route stage. The report lists the gcell edges over
+# their capacity in the router's two-dimensional grid, which were six after the route stage's first global route
+# although its table gave 0.
+proc end_route {label} {
+    global most_overflow
+    utl::teeStringBegin
+    global_route -end_incremental -resistance_aware -verbose
+    set text [utl::teeStringEnd]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+        error "no congestion table in the global router's output"
+    }
+    set most_overflow [expr {max($most_overflow, $overflow)}]
+    set report [congestion_report $label]
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers eq "NULL"} {
+        puts "eco: $label: global overflow $overflow, no congested gcell edge"
+        return
+    }
+    if {![file exists $report]} { error "the global router wrote no congestion report to $report" }
+    puts "eco: $label: global overflow $overflow, [$markers getMarkerCount] congested gcell edges, see $report"
+}
+
 # LEGALIZE AND ROUTE CHANGES
 # Called inside an incremental global route, after the edits, with the snapshot taken before them.
 proc route_changes {before label} {
@@ -211,7 +253,7 @@ proc route_changes {before label} {
         }
     }
     puts "eco: $label: [dict size $moved] cells new, resized or moved, [dict size $near] beside them, $rerouted nets to route again"
-    global_route -end_incremental -resistance_aware -congestion_report_file $reports.congestion.rpt
+    end_route $label
     route_details
     return $rerouted
 }
@@ -219,9 +261,10 @@ proc route_changes {before label} {
 # REPAIR
 # Only what missed is repaired. A layout that misses only antennas goes straight to the diodes below.
 remove_fillers
+set most_overflow 0
 if {$timing_misses} {
     lassign [snapshot] nets_before cells_before
-    global_route -start_incremental -resistance_aware
+    start_route repair
     set_dont_use {sky130_fd_sc_hd__clkdlybuf4*}
 
     foreach port [lrange $kit_tie 1 2] {
@@ -303,7 +346,7 @@ proc antenna_rounds {} {
             route_details
         } else {
             set before_buffers [snapshot]
-            global_route -start_incremental -resistance_aware
+            start_route "antenna buffers"
             foreach gate $gates {
                 # The report gives the database's name, with bus brackets escaped. get_pins took that name for a
                 # pattern and matched nothing on a clock gate copy's SCE pin (run route 7), so the pin is found by name.
@@ -372,7 +415,7 @@ for {set slew_round 1} {$slew_round <= 2} {incr slew_round} {
     puts "eco: slew round $slew_round: [sta::max_slew_violation_count] pins on [llength $nets] nets over the slew limit"
     if {[llength $nets] == 0} { break }
     set before_buffers [snapshot]
-    global_route -start_incremental -resistance_aware
+    start_route "slew round $slew_round"
     foreach net $nets {
         set name [$net getName]
         set driver [driver_of $net]
@@ -400,7 +443,7 @@ if {[file exists $reports.drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [exec cat $reports.drc.rpt]]
 }
 puts "eco: $violations detailed routing violations after $round antenna rounds, $antenna_buffers antenna buffers,\
-    $slew_buffers slew buffers"
+    $slew_buffers slew buffers, global overflow at most $most_overflow"
 
 # FILL
 # The router's antenna repair places its diodes without the tie cells' padding, and two diodes beside a tie cell

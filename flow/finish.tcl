@@ -144,6 +144,24 @@ prepend $views/txp.v "// $stamp"
 write_verilog -include_pwr_gnd $views/txp_supply.v
 prepend $views/txp_supply.v "// $stamp, with supply pins"
 
+# SPARE CELLS
+set micron [$block getDbUnitsPerMicron]
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { lappend spares [list [$inst getName] $inst] }
+}
+if {[llength $spares] == 0} { error "finish: no spare cells in $build/final.odb" }
+set file [open $views/txp_spares.txt w]
+puts $file "# $stamp, cell centres in um"
+puts $file [format "%-20s %-28s %9s %9s" name cell x y]
+foreach entry [lsort -dictionary -index 0 $spares] {
+    lassign $entry name inst
+    set box [$inst getBBox]
+    puts $file [format "%-20s %-28s %9.3f %9.3f" $name [[$inst getMaster] getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+close $file
+
 # ABSTRACT
 # The tool covers every occupied layer over the whole die. The keep-out is cut out of those obstructions,
 # because the chip places the process monitor there, and met5 holds nothing but the supply pins.
@@ -155,7 +173,6 @@ foreach obstruction [$block getObstructions] {
 }
 set keepout [lsort -unique $keepout]
 if {[llength $keepout] != 1} { error "expected the keep-out as the only routing obstruction, found $keepout" }
-set micron [$block getDbUnitsPerMicron]
 lassign [lmap value [lindex $keepout 0] { expr {$value / double($micron)} }] keep_x0 keep_y0 keep_x1 keep_y1
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($micron)}]
@@ -204,7 +221,7 @@ foreach name [dict keys $jobs] {
     wait_job $name
 }
 if {[llength $failed] > 0} { error "finish: [join $failed {, }] failed" }
-set outputs [list txp.sdc txp_shift.sdc]
+set outputs [list txp.sdc txp_shift.sdc txp_spares.txt]
 foreach {corner rules} $corners {
     lappend outputs txp_$corner.lib txp_$corner.spef
 }

@@ -41,10 +41,39 @@ if {$overflow > 0} {
     error "global routing left an overflow of $overflow, see $reports.congestion.rpt"
 }
 
+# Each change on the routed estimates is legalized with only its changed nets routed again.
+proc legalize_and_route {} {
+    global_route -start_incremental -resistance_aware
+    detailed_placement
+    global_route -end_incremental -resistance_aware
+    estimate_parasitics -global_routing
+}
+
 # CLOCK ON ROUTED ESTIMATES
-# The repairs below work on the routed skew. Balancing the tree again here did not converge in run route 2,
-# since each round of delay cells moved the routes it was measured on.
+# The taps are balanced again on the global routes' parasitics, which part from the placement estimates by
+# branch. A round changes only the delay cell in front of a tap, and only those nets are routed again, so the
+# routes that the arrivals were measured on stay. The incremental route starts ahead of the change, since the
+# router crashed in detailed placement on a net that it had not seen (signal 11 in addDirtyNet). Balancing every cluster cell again here did not converge in
+# run route 2, since each round of delay cells moved the routes it was measured on.
 estimate_parasitics -global_routing
+clock_spread
+set tap_tolerance 0.04                 ;# ns at ss
+set regions [tap_regions]
+set latest [tap_latest $regions]
+set targets [tap_targets $regions $latest]
+puts [format "route: tap target %.3f ns for ring_clk at ss" [dict get $targets ring_clk]]
+write_taps $regions $latest $reports.taps_before.rpt "global routing estimates before rebalancing"
+for {set round 0} {$round < 4} {incr round} {
+    global_route -start_incremental -resistance_aware
+    set changes [rebalance_taps $regions $latest $targets $tap_tolerance clock_route_balance]
+    detailed_placement
+    global_route -end_incremental -resistance_aware
+    puts "route: round $round, $changes tap delay cells changed"
+    if {$changes == 0} { break }
+    estimate_parasitics -global_routing
+    set latest [tap_latest $regions]
+}
+write_taps $regions $latest $reports.taps.rpt "global routing estimates after rebalancing"
 clock_spread
 
 # REPAIR ON ROUTED ESTIMATES
@@ -53,13 +82,6 @@ report_to $reports.before_repair.rpt {
     report_tns -max
     report_worst_slack -min
     report_tns -min
-}
-# Each repair runs on the routed estimates, then is legalized with only its changed nets routed again.
-proc legalize_and_route {} {
-    global_route -start_incremental -resistance_aware
-    detailed_placement
-    global_route -end_incremental -resistance_aware
-    estimate_parasitics -global_routing
 }
 # Slew and capacitance are repaired on placement estimates. On the routed ones every repeater routed its net
 # again, and repair_design had not left its first batch of nets after 8 minutes, twice (run route 4). The

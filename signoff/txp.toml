@@ -117,3 +117,13 @@ sources.VSS = [
     ["met5", 15.00, 1575.0], ["met5", 3144.74, 1575.0], ["met5", 15.00, 1755.0], ["met5", 3144.74, 1755.0],
     ["met5", 15.00, 1935.0], ["met5", 3144.74, 1935.0],
 ]
+
+# CLOCK POWER
+# The clock tree of release 2.0 may cost no more than release 1.1's, 20.5 mW on the workload run (run route 11).
+# Total power is recorded without a bound, since the workload's activity moves it by more than the tree's share.
+[[goal]]
+figure = "clock_power_mw"
+max = 20.5
+
+[[goal]]
+figure = "power_mw"

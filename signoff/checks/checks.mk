@@ -23,11 +23,12 @@ CLOCK_LATENCY_SPEF_FF ?= $(FLOW_BUILD)/views/txp_ff_n40C_1v95.spef
 export CHECKS_BUILD
 
 .PHONY: own-checks check-xprop check-traces check-sram-latch check-scan-shift check-layout-targets outline \
-	power-sources final-netlist clock-latency
+	power-sources final-netlist clock-latency check-antenna-diodes
 
 # Every own check on the final layout. Each runs even when another fails, and the target then fails.
 own-checks:
-	$(MAKE) -k check-xprop check-traces check-sram-latch check-scan-shift check-layout-targets ihp-timing clock-latency
+	$(MAKE) -k check-xprop check-traces check-sram-latch check-scan-shift check-layout-targets ihp-timing clock-latency \
+		check-antenna-diodes
 
 # No control output unknown after reset, on the RTL and on a netlist
 check-xprop: $(XPROP_NETLIST)
@@ -62,12 +63,21 @@ check-layout-targets: $(FINAL_DB) $(SCAN_CHAINS)
 		|| status=1; \
 	exit $$status
 
+# Every antenna diode on a net with a driver or another pin
+check-antenna-diodes: $(FINAL_DB)
+	DIODES_DB=$(FINAL_DB) timeout 1800 openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) \
+		signoff/checks/antenna_diodes.tcl
+
 # The die that gives the target utilization for the routed cell area, to freeze the outline with
 outline: $(FINAL_DB)
 	OUTLINE_DB=$(FINAL_DB) timeout 1800 openroad -no_init -no_splash -exit signoff/checks/outline.tcl
 
-# Clock insertion delay and skew on the routed layout at ss, tt and ff, one session for each corner
+# Clock insertion delay and skew on the routed layout at ss, tt and ff, one session for each corner. The join
+# holds the ring_clk registers at ss to release 2.0's targets.
+CLOCK_LATENCY_MAX ?= 3.50
+CLOCK_SKEW_MAX ?= 0.50
 CLOCK_LATENCY = env CLOCK_LATENCY_DB=$(CLOCK_LATENCY_DB) KIT_DIR=$(KIT_DIR) THREADS=$(CHECKS_THREADS) \
+	CLOCK_LATENCY_MAX=$(CLOCK_LATENCY_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
 	timeout 1800 openroad -no_init -no_splash -exit signoff/checks/clock_latency.tcl
 clock-latency: $(CLOCK_LATENCY_DB) $(CLOCK_LATENCY_SPEF_SS) $(CLOCK_LATENCY_SPEF_TT) $(CLOCK_LATENCY_SPEF_FF)
 	mkdir -p $(CHECKS_BUILD)/clock_latency

@@ -39,6 +39,30 @@ if {![info exists ::env(CLOCK_LATENCY_CORNER)]} {
     }
     close $table
     puts [exec cat $out/clock_latency.rpt]
+
+    # TARGETS
+    # ring_clk registers at ss, mean and max minus min
+    foreach variable {CLOCK_LATENCY_MAX CLOCK_SKEW_MAX} {
+        if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+            fail "$variable is not set to a number"
+        }
+    }
+    set found ""
+    foreach key [dict keys $figures] {
+        if {[lrange $key 0 1] eq {ring_clk registers}} { set found $key }
+    }
+    if {$found eq ""} { fail "no ring_clk register row in $out/ss.tsv" }
+    lassign [dict get $figures $found] - mean - skew
+    set misses {}
+    if {$mean > $::env(CLOCK_LATENCY_MAX)} {
+        lappend misses [format "mean insertion delay %.3f ns over %.2f ns" $mean $::env(CLOCK_LATENCY_MAX)]
+    }
+    if {$skew > $::env(CLOCK_SKEW_MAX)} {
+        lappend misses [format "skew %.3f ns over %.2f ns" $skew $::env(CLOCK_SKEW_MAX)]
+    }
+    if {[llength $misses] > 0} { fail "ring_clk registers at ss: [join $misses {, }]" }
+    puts [format "clock_latency: ring_clk registers at ss: mean %.3f ns (target %.2f), skew %.3f ns (target %.2f)" \
+        $mean $::env(CLOCK_LATENCY_MAX) $skew $::env(CLOCK_SKEW_MAX)]
     exit 0
 }
 

@@ -154,8 +154,35 @@ for chain in range(8):
     lengths[chain] = flops
     lockups[chain] = latches
 
-all_flops = sum(1 for inst in block.getInsts() if scan_flop.search(inst.getMaster().getName()))
-off_chain = all_flops - sum(lengths.values())
+# A spare flop is on no chain, with SCE, SCD and D tied low, RESET_B tied high, CLK tied and Q open.
+def tie_level(iterm):
+    net = iterm.getNet()
+    for other in net.getITerms() if net is not None else []:
+        if other.isOutputSignal() and other.getInst().getMaster().getName() == "sky130_fd_sc_hd__conb_1":
+            return other.getMTerm().getName()
+    return None
+
+
+off_chain = 0
+spare_flops = 0
+for inst in block.getInsts():
+    if not scan_flop.search(inst.getMaster().getName()):
+        continue
+    if not inst.getName().startswith("spare_"):
+        off_chain += inst.getName() not in traced
+        continue
+    spare_flops += 1
+    wrong = [f"{pin} not tied {level}" for pin, level in (("SCE", "LO"), ("SCD", "LO"), ("D", "LO"), ("RESET_B", "HI"))
+             if tie_level(inst.findITerm(pin)) != level]
+    if tie_level(inst.findITerm("CLK")) is None:
+        wrong.append("CLK not tied")
+    output = inst.findITerm("Q").getNet()
+    if output is not None and (len(output.getITerms()) > 1 or output.getBTerms()):
+        wrong.append(f"Q on {output.getName()}")
+    if inst.getName() in traced:
+        wrong.append("on a chain")
+    if wrong:
+        problems.append(f"spare {inst.getName()}: {', '.join(wrong)}")
 if off_chain:
     problems.append(f"{off_chain} scan flops on no chain")
 if listed != lengths:
@@ -165,7 +192,7 @@ longest = max(lengths.values(), default=0)
 balanced = len(lengths) == 8 and shortest > 0 and longest <= 1.05 * shortest
 judge("scan_chains", balanced and not problems,
       f"lengths {[lengths.get(chain) for chain in range(8)]}, longest {100.0 * (longest / max(shortest, 1) - 1):.2f}% "
-      f"over shortest (5% allowed), lockup latches {sum(lockups.values())}, "
+      f"over shortest (5% allowed), lockup latches {sum(lockups.values())}, {spare_flops} spare flops apart, "
       f"{len(problems)} problems {problems[:3]}")
 
 # KEEP-OUT ROUTING

@@ -25,7 +25,7 @@ mkdir -p "$out/models"
 
 # CHAIN LIST
 # Lengths from the chain list, lockup latches from the clock changes along each chain in the order list.
-python3 - "$chains" "$order" "$netlist" > "$out/chains.txt" <<'PYTHON' || fail "cannot read the chain lists"
+python3 - "$chains" "$order" "$netlist" > "$out/chains.txt" <<'PYTHON' || fail "the chain lists or the spare flops do not hold"
 import re, sys
 chains_file, order_file, netlist = sys.argv[1:]
 lengths = {}
@@ -39,6 +39,7 @@ for line in open(chains_file):
 if sorted(lengths) != list(range(8)):
     sys.exit(f"{chains_file} lists chains {sorted(lengths)}, not 0 to 7")
 clocks = {chain: [] for chain in lengths}
+ordered = set()
 for line in open(order_file):
     if line.startswith("#") or not line.strip():
         continue
@@ -49,6 +50,7 @@ for line in open(order_file):
     if chain not in clocks or position != len(clocks[chain]):
         sys.exit(f"{order_file}: chain {chain} position {position} out of order")
     clocks[chain].append(fields[2])
+    ordered.add(fields[3])
 lockups_expected = 0
 for chain, length in sorted(lengths.items()):
     if len(clocks[chain]) != length:
@@ -58,9 +60,44 @@ for chain, length in sorted(lengths.items()):
     print(chain, length, lockups)
 
 # A missing lockup latch does not show in a zero-delay simulation, so the netlist is counted.
-lockups_found = len(re.findall(r"^\s*sky130_fd_sc_hd__dlxtn_\d+\s", open(netlist).read(), re.M))
+text = open(netlist).read()
+lockups_found = len(re.findall(r"^\s*sky130_fd_sc_hd__dlxtn_\d+\s", text, re.M))
 if lockups_found != lockups_expected:
     sys.exit(f"{lockups_expected} clock changes along the chains but {lockups_found} lockup latches in {netlist}")
+
+# SPARE FLOPS
+# A spare flop is on no chain, with SCE, SCD and D tied low, RESET_B tied high, CLK tied and Q open. Every other
+# scan flop must be on a chain.
+ties = {"HI": set(), "LO": set()}
+flops = []
+for cell, name, body in re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+    if cell == "sky130_fd_sc_hd__conb_1":
+        for port in ties:
+            if pins.get(port):
+                ties[port].add(pins[port])
+    elif re.search(r"__s(e)?df\w*_\d+$", cell):
+        flops.append((name.lstrip("\\"), pins))
+spares = [(name, pins) for name, pins in flops if name.startswith("spare_")]
+chain_flops = sum(lengths.values())
+if len(flops) - len(spares) != chain_flops:
+    sys.exit(f"{len(flops) - len(spares)} scan flops besides the spares in {netlist}, {chain_flops} on the chains")
+wrong = []
+for name, pins in spares:
+    problems = [f"{pin} not tied {level}" for pin, port, level in
+                (("SCE", "LO", "low"), ("SCD", "LO", "low"), ("D", "LO", "low"), ("RESET_B", "HI", "high"))
+                if pins.get(pin) not in ties[port]]
+    if pins.get("CLK") not in ties["HI"] | ties["LO"]:
+        problems.append(f"CLK on {pins.get('CLK') or 'nothing'}")
+    if pins.get("Q"):
+        problems.append(f"Q on {pins['Q']}")
+    if name in ordered:
+        problems.append("in the chain order")
+    if problems:
+        wrong.append(f"{name}: {', '.join(problems)}")
+if wrong:
+    sys.exit(f"{len(wrong)} of {len(spares)} spare flops not off the chains and tied, first: {'; '.join(wrong[:3])}")
+print(f"scan_shift: {chain_flops} flops on the chains, {len(spares)} spare flops off them and tied", file=sys.stderr)
 PYTHON
 cycles=$(awk '$2 > longest { longest = $2 } END { print longest + 256 }' "$out/chains.txt")
 
