@@ -359,6 +359,22 @@ No chain ends on a synchronizer's first stage. In ``scan_mode`` the reset synchr
 reset ports control every flip-flop. The read latches beside the SRAMs are not scanned, and are transparent for half
 of every shift cycle.
 
+Spare cells
+-----------
+
+Spare cells serve later metal-only ECOs. The spare stage runs between scan stitching and the clock tree. It cuts
+the core into 250 um squares and puts an island at the centroid of the registers of each square that holds any,
+20 um clear of the macros, and adds an island for any register still more than 250 um from every island. Each
+island holds two sky130_fd_sc_hd__sdfrtp_1, so that a used one can join a scan chain, and one each of nand2_2,
+nor2_2, inv_2, buf_2, mux2_1, and2_1, or2_1 and xor2_1. On release 2.0's placement that is 50 islands and 500
+spare cells, 1.1% of the logic cells, with every register within 239 um of an island.
+
+Every spare input is tied low through a conb_1, except the flops' RESET_B, which is tied high. A tie output drives
+two pins at most, since the repair stage splits every longer tie net. The flops' CLK, SCE, SCD and D are tied, so a
+spare is on no clock tree and in no chain, and its outputs are open. Spare cells are named ``spare_*``, placed FIRM
+and set dont_touch with their tie nets. The chain checks count the spare flops apart, and fail on any spare flop
+that is on a chain or has an untied pin. The stage that removes cells without loads passes over them.
+
 Floorplan
 ---------
 

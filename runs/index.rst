@@ -377,6 +377,16 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (KLayout deck)
      - 47.0% (layout targets check)
      - eco_second.rst
+   * - clock 3
+     - 0ea946b (last trials; earlier ones in clock_third.rst)
+     - clock tree and global routing up to the route stage's repair, outside make, on release 1.1's and release 2.0's placements
+     - 0.00 after the tree stage's repair
+     - 0
+     - +0.19 (tree stage)
+     - 0
+     - -
+     - 45% (report_design_area)
+     - clock_third.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven

@@ -13,25 +13,29 @@ empty keep-out at the northeast corner. The ECO's few hundred cells do not show 
 
 ## Status
 
-Release 1.2 is release 1.1's routed block with the CONTROL register (0x00C, bit 0 bypass_disable) and ID 0x54585002,
-made as an ECO on release 1.1's final database (doc/release.rst). Both releases are signed off. In run eco 2
-(runs/eco_second.rst), one `make signoff` from a clean clone of commit 6130ceb rebuilt release 1.1, ran the ECO on
-its database, and gave `SIGNOFF PASS` on txp (30 checks) and on txp_eco1 (31 checks, the [frozen] table, the goals
-and the record among them: no start cell moved, 490 cells added, 127 removed, none resized, 1,142 nets rerouted).
-Every own check on both layouts passed, and both sets of views were read back, release 1.2's abstract with pins and
-outline equal to release 1.1's. The IHP netlist runs (txp_ihp, txp_ihp_eco1) gave `SIGNOFF PARTIAL` with every
-check that they run passing. The release run, `signoff run signoff/txp_eco1.toml --release` on that layout, gave
-`SIGNOFF PASS` (31 checks, record 23 of 23) with nothing open. Every stage database of run eco 2 equals run eco 1's
-(runs/eco_first.rst), in which the record of txp_eco1 was written with `--record`.
+The head builds release 2.0, a full-layer revision whose aim is the clock tree. It carries release 1.2's CONTROL
+register in the RTL (RTL freeze of release 2.0: commit d58bc4f; function, register map and ID 0x54585002 as in
+release 1.2), a clock tree that the tree stage draws from the floorplan instead of the tool's builder, a balance of
+the tree's taps on the global routes' parasitics, and spare-cell islands for metal-only ECOs (doc/plan.rst, Clock
+tree and Spare cells). Release 2.0 is not signed off yet: no `make signoff` of one commit from a clean clone has run
+on it. The testbench is release 1.2's, held by the lock.
 
-Release 1.1 stays buildable and signed off beside it: `make views` rebuilds its database and signoff/txp.toml
-signs it off. It was signed off in run route 11 (`make signoff` from a clean clone of c04becf, 10,711 s, and the
-release run, both SIGNOFF PASS). In run eco 1, a clean clone of ce5027c rebuilt it on a new machine (`make views`,
-exit 0) and `signoff run signoff/txp.toml` on that layout gave SIGNOFF PASS again (30 checks, 2,241 s at 4 cores),
-with every figure of the record equal to route 11's.
+| release | commit | rebuilds its database and views | signed off by |
+|---|---|---|---|
+| 1.0 | 98607eb | `make views` | run route 9 (`make signoff`, SIGNOFF PASS) |
+| 1.1 | c04becf | `make views` | run route 11 (`make signoff` and the release run, SIGNOFF PASS) |
+| 1.2 | 6130ceb | `make eco1-views` (the ECO on release 1.1's database) | run eco 2 (`make signoff` and the release run, SIGNOFF PASS) |
+| 2.0 | head | `make views` | not yet |
+
+Release 1.2 is release 1.1's routed block with the CONTROL register, made as an ECO on release 1.1's final database
+(doc/release.rst). In run eco 2 (runs/eco_second.rst), one `make signoff` from a clean clone of commit 6130ceb
+rebuilt release 1.1, ran the ECO on its database, and gave `SIGNOFF PASS` on txp (30 checks) and on txp_eco1 (31
+checks), with every own check passing on both layouts, and the release run of txp_eco1 gave `SIGNOFF PASS` with
+nothing open. Those runs stand as recorded. At the head, release 1.2's ECO scripts, patches and configurations are
+gone, so releases 1.0 to 1.2 rebuild only at their own commits.
 
 The IHP level is a synthesized reference with no layout. Its sign-off is the netlist checks (lock, design, bench
-and size), the early run on its netlist and the own check of its setup timing at slow_1p08V_125C, for each release.
+and size), the early run on its netlist and the own check of its setup timing at slow_1p08V_125C.
 
 DRC is the kit's KLayout deck with density not checked. LVS treats the SRAMs as black boxes. The SRAMs have a
 typical timing view only, so their timing at ss and ff, the power and the IR drop are estimates.
@@ -82,47 +86,31 @@ survivors make the same changes as release 1.1's three; coverage 788 of 790 line
 Closed:
 - specification (doc/interface.rst, doc/plan.rst), the Murphi model check (`make model`), and the review table
   (doc/design_review.rst), with the review of the release 1.2 change (E1 to E5)
-- RTL of every unit, wrappers for both kits, testbench and reference model; mutants and coverage in CI; RTL freeze
+- RTL of every unit, wrappers for both kits, testbench and reference model; mutants and coverage in CI
 - constraints by mode; in shift the clock crossings are timed for hold, the scan chain crossings through the
   lockup latches among them, and doc/constraints.rst accounts for the excepted endpoints by exception and mode
 - the outline at 1.6:1 on the die, with the keep-out a quarter of the die height from its corner, held to the
-  locked die-area goal and checked by the plan check (ratio, keep-out against the die, frozen utilization)
-- a tie cell for every constant pin from synthesis: 61 tie nets of one load each, and the ECO split none
-- repair margins of 0.15 ns (setup) and 0.20 ns (hold) before detailed routing; hold at +0.144 ns at ff signed off
-- clock-pin slew met in the clock tree stage: the ECO of route 11 twinned no clock buffer, worst pin 113.5 ps at tt
-- builds repeat: route 11's 14 stage databases equal route 10's (runs/route_eleventh.rst), as route 9's equalled
-  route 8's and its build B's; run eco 1's rebuild of release 1.1 gave route 11's figures
-- sign-off of release 1.1: one `make signoff` of one commit from a clean clone gave SIGNOFF PASS (route 11,
-  c04becf), against a record written on the same layout (route 10's)
-- release 1.1: the hand-off views with a read-back of each (`make views`, 12 checks), the integration notes and the
-  release note (doc/integration.rst, doc/release.rst), from route 11
-- own measurement of clock insertion delay and skew (`make clock-latency`)
-- release 1.2's change: the RTL and testbench patches in eco/, the review of the change, the ECO stage on release
-  1.1's database (flow/eco1.tcl, flow/eco1.mk), SIGNOFF PASS of its configuration with its record (run eco 1), its
-  views read back and its abstract equal to release 1.1's in pins and outline, every own check on its layout, the
-  release note and the integration notes' register map (doc/release.rst, doc/integration.rst)
-- release 1.1 rebuilt on a new machine from a clean clone in run eco 1: SIGNOFF PASS with route 11's figures
-- sign-off of both releases: one `make signoff` of one commit from a clean clone (run eco 2, 6130ceb) gave SIGNOFF
-  PASS on txp and txp_eco1 with every own check passing, and the release run of txp_eco1 on that layout gave SIGNOFF
-  PASS with nothing open
+  locked die-area goal and checked by the plan check
+- releases 1.0, 1.1 and 1.2, each signed off by one `make signoff` of one commit from a clean clone (table above),
+  with their views, integration notes and release note (doc/integration.rst, doc/release.rst)
+- release 1.2's change written back into the RTL, with release 1.2's testbench (commit d58bc4f, the RTL freeze of
+  release 2.0); release 1.2's ECO targets left make ci and make signoff in the same commit, and CI passed on it
+- the clock tree plan with its stage delays and expected insertion delay (doc/plan.rst, Clock tree), and the tree
+  stage that draws it (flow/cts.tcl); trials in runs/clock_third.rst
+- spare-cell islands (flow/spares.tcl), the spare list with the views, and the chain checks that count spare flops
+  apart, each seen to fail on a damaged copy
+- `make clock-latency` fails where the ring_clk registers at ss miss 3.50 ns mean or 0.50 ns skew; it failed on
+  release 1.1's layout (mean 4.573 ns)
+- an own check that fails on an antenna diode without a net (`make check-antenna-diodes`, in own-checks); it
+  failed on release 1.2's layout (six diodes) and passed on release 1.1's
+- the repair stage names every incremental global route's congestion report at its start and prints each route's
+  overflow, so no report goes to a stray file
 
 Open:
-- the ECO leaves six antenna diodes of removed nets in place with no connection (runs/eco_first.rst)
-- a CONTROL write cut by an APB reset is tested (bench `reset_apb`, commit 99639f9) on the patched RTL with mutants
-  and coverage, and on the ECO'd netlist (gatesim, runs/eco_second.rst), but came after run eco 2's commit, so no
-  full sign-off run has run it
-- the worst edge-triggered setup slack at ss fell from +1.040 ns to +0.212 ns, on u_regs.rsp_rdata[1]_reg/D, an
-  input that the ECO drives from its copied read multiplexer; the stage repairs setup only where it is negative
-- the ring_clk insertion delay is 4.57 ns at ss (mean) in both releases. Run clock 2 (runs/clock_second.rst) found
-  that the tree above the cluster cells carries about 3.6 ns of it, in stages of 0.50 to 0.85 ns where a clkbuf_16
-  drives two to four long branches at once; below them come the clock gate with its drive buffer (0.67 ns) or a
-  cluster buffer (0.31 ns), and balance cells up to the latest cluster. A driver for each branch of a fork, whose
-  code and figures are in that run record, gave a mean of 3.83 ns at ss in a clean `make signoff` (run route 12)
-  with every check passing but the record (excepted endpoints 6,934 against 6,912). The register skew at ss grew
-  from 0.49 to 0.64 ns there: the routed arrivals depart from the placement estimates, on which the balance step
-  judges, by more from branch to branch (standard deviation 0.103 ns against 0.065). The change needs a balance
-  that sees the routed tree (balancing again after global routing did not converge in run route 2), and one clean
-  `make signoff`, before it joins the flow; it is not in either release.
+- release 2.0 is not signed off: one `make signoff` of one commit from a clean clone, the release run, the record of
+  the new layout (`signoff run --record`), the release note's section 2.0 and the new picture are still to come
+- the balance of the taps on the global routes' parasitics converged in a trial, but how close the routed skew comes
+  to the 0.50 ns target is known only from a full run
 - density rules are not checked by the sign-off deck; the SRAMs have a typical timing view only, so their timing
   and power are estimates; the IHP level has no layout
 
@@ -130,22 +118,16 @@ tb/pending is empty.
 
 ## Use
 
-    make ci            # the test command: bench, mutants and coverage (release 1.1 and the patched copy of
-                       # release 1.2), IHP bench and size, flow through global placement with the plan check,
-                       # early sign-off on both levels, IHP setup timing
+    make ci            # the test command: bench, mutants and coverage, IHP bench and size, flow through global
+                       # placement with the plan check, early sign-off on both levels, IHP setup timing
     make place         # the flow through detailed placement, with reports and the picture
-    make views         # release 1.1: scan chains, clock tree, routing, repair, GDS and the hand-off views in
+    make views         # scan chains, spare cells, clock tree, routing, repair, GDS and the hand-off views in
                        # build/txp/views, each read back
-    make eco1-views    # release 1.2: the patched RTL's synthesis, the ECO on release 1.1's database, repair, GDS
-                       # and the views in build/eco1/txp/views, each read back, the abstract compared with 1.1's
-    make eco1-bench    # release 1.2's bench, mutants and coverage on the patched copy (also in make ci)
-    make signoff       # every result rebuilt, the views read back, sign-off of both releases and both IHP
-                       # netlists, own checks on both layouts
-    make eco1-checks   # the own checks on release 1.2's layout
-    make clock-latency # clock insertion delay and skew at ss, tt and ff on release 1.1's layout
+    make signoff       # every result rebuilt, the views read back, sign-off of txp and the IHP netlist, own checks
+    make clock-latency # clock insertion delay and skew at ss, tt and ff, held to 3.50 ns mean and 0.50 ns skew
     make model         # Murphi protocol models (outside CI)
     make own-checks    # four-state run, IHP traces, SRAM latch margin, scan shift, layout targets, IHP timing,
-                       # clock latency
+                       # clock latency, antenna diodes
 
 `.ci/run` installs what it needs from Debian and calls `make ci`.
 
