@@ -11,6 +11,12 @@ The release 1.2 change (the CONTROL register, made as an ECO) was reviewed the s
 interface note, the plan and the change, and who added cases E1 to E5. The bench runs named for them are those of the patched
 testbench.
 
+Release 2.0's plan (the change written back into the RTL, the clock tree drawn from the floorplan and the spare
+cells) was reviewed by a reader who had only the requirements, the plan and the interface note, and who worked the
+stage delays, the read latch relation, hold at the ports and the spares through them (G1 to G14). Rows R2a to R2e
+are the points of the job's own review. Where the covering run is the first full run of release 2.0, the row says
+so: that run had not ended when the rows were written.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -188,3 +194,120 @@ testbench.
      - bench ``control`` (writes at 26 offsets from frame starts, either path inside the access, exact outside)
        and ``reset_apb`` (writes that set and clear the bit, cut by an APB reset in each of 14 cycles, then CONTROL
        read and the routing held to the value read)
+   * - G1
+     - The plan's latest ring_clk path left out the pin, the trunk and sector wires and the branch driver's slew,
+       and put the tap load at 0.17 pF for parts that add to 0.21 pF: 3.4 ns against the 3.0 ns stated.
+     - high
+     - The stage table is redone from the Liberty tables with the wire delays and gives 3.3 to 3.4 ns, and the plan
+       states that the figures are derated late arrivals.
+     - run clock 3 (tree stage on release 2.0's placement: 3.164 to 3.506 ns, mean 3.300); ``make clock-latency``
+       on the final layout (first full run of release 2.0)
+   * - G2
+     - The taps nearest the hub need more delay than the route stage's largest cell (0.80 ns), and a target raised
+       to each round's latest tap ratchets every tap up.
+     - high
+     - The tree stage chains delay cells, one a round. The route stage fixes the target once, at the latest tap
+       with no delay cell, swaps both ways, measures each cell's delay in place and has cells up to dlygate4sd3_1.
+     - run clock 3 (attempts table: the ratchet took the mean to 4.011 ns; the last attempt settled in four
+       rounds); the route stage of the first full run (54, 29, 3 and 1 taps changed)
+   * - G3
+     - Taps drive clock gate CLK pins directly; at 0.17 to 0.21 pF a clkbuf_16 gives 0.19 to 0.22 ns of slew at
+       tt, over the 150 ps clock-pin limit.
+     - high
+     - No change: the taps' loads came out lower than the plan's upper figures.
+     - tree stage database of the first full run timed at tt with wire estimates: worst clock pin 93.6 ps, none of
+       9,255 over 150 ps; sign-off's clocks check on the final layout
+   * - G4
+     - The latches and clk1 part below the tap (root twins, feed buffer on the root's input net), so a cluster
+       balance cell on one side only can take the read latch margin.
+     - high
+     - The delay cell ahead of each inverter is sized from the margin measured after balancing, at ss and ff with
+       the derates, and the route stage enlarges it where the routes took the margin.
+     - run clock 3 (0.213 ns at the tree stage, 0.182 ns after the route stage's rebalance);
+       ``make check-sram-latch`` at ss, tt and ff on the final layout
+   * - G5
+     - The read data window with the clk1 lag does not fit the kit's 100 C view of the macro (5.9 to 7.8 ns).
+     - high
+     - None in this release: the SRAMs have a typical view only, and the read timing section marks the figures
+       that rest on it as estimates.
+     - sign-off setup on the latch path with the typical view; listed in the README as an estimate
+   * - G6
+     - The sinks of the mean and skew targets were not defined, and tied spare flops would read as arrival 0.
+     - medium
+     - The plan states that the tree and the latency check take the registers on each clock, which the tied spares
+       are not.
+     - the spare stage's database in sign-off's gatesim, structure and equiv groups; ``make clock-latency``
+       (all_registers of each clock)
+   * - G7
+     - The hold saving at the input ports was given at ss, where hold is judged at ff.
+     - medium
+     - The plan gives the ff figures (derate 0.084 to 0.061 ns) and the latency change that the chip must take.
+     - sign-off hold at ff in func and shift; hold buffers counted in the release note (first full run)
+   * - G8
+     - The route stage's rebalance might not converge with a coarse cell ladder and stale routes of moved cells.
+     - medium
+     - Fixed target, at most four rounds, a change only where it brings the tap closer by more than half the
+       tolerance, and the incremental route started ahead of the change.
+     - run clock 3; the route stage of the first full run
+   * - G9
+     - The plan gave no clock power estimate against release 1.1's 20.5 mW.
+     - medium
+     - Clock power is a bounded goal in the sign-off configuration.
+     - sign-off goals on the first full run
+   * - G10
+     - A spare flop used by an ECO keeps its name and then fails the chain check; the islands hold no clock buffer,
+       delay cell or lockup latch.
+     - medium
+     - The integration notes say to rename a used spare out of ``spare_*`` and to hang a used flop from the nearest
+       leaf of its clock. The island mix is the one asked for.
+     - chain checks on damaged copies (a spare stitched into chain 3 fails); no ECO trial with a spare was run
+   * - G11
+     - Spare flops with a tied clock and open outputs could meet equivalence, structure, four-state and LVS checks
+       untreated.
+     - medium
+     - No entry was needed where the groups could run before routing.
+     - sign-off equiv (6 of 6), rtl, gatesim (24 of 24), structure (0 unlisted constant outputs) on the spare
+       stage's database; LVS and DRC in the first full run
+   * - G12
+     - The spares' 8,070 um2 with their 600 tie cells raise utilization by 0.14 points.
+     - low
+     - Counted in the plan.
+     - layout targets check on the final layout (first full run)
+   * - G13
+     - Two RTL freeze commits, an unchanged ID on a new build, and the ECO's configuration left undefined.
+     - medium
+     - The outline stays the first freeze's, the ID names the unchanged register interface, and the ECO's
+       configuration and targets left the head with the write-back.
+     - release 2.0's synthesized netlist equals release 1.2's patched-RTL netlist byte for byte; CI on d58bc4f
+   * - G14
+     - Some read address pins lie on the macros' bottom edge, not only the top and right ones.
+     - low
+     - Not yet checked against the LEF.
+     - open
+   * - R2a
+     - The write-back and the removal of the ECO targets in two commits leave CI failing in between.
+     - high
+     - One commit does both.
+     - commit d58bc4f, CI passed on it
+   * - R2b
+     - A bounded total-power goal would fail on the workload's noise.
+     - medium
+     - Only clock power is bounded; total power is a goal without a bound.
+     - sign-off goals (first full run)
+   * - R2c
+     - The insertion delay and skew targets rest on balancing against routed parasitics, which did not converge in
+       run route 2.
+     - high
+     - Shown on one trial first: the taps balanced on the global routes.
+     - run clock 3
+   * - R2d
+     - Spare flops that are not scan flops could never be stitched, and scan spares off chain must not fail the
+       chain check.
+     - medium
+     - Spare flops are sdfrtp_1, and the chain checks count them apart.
+     - scan shift and layout targets checks on the spare stage's database and on three damaged copies
+   * - R2e
+     - Older releases must still rebuild, and their sign-off runs stand.
+     - low
+     - The README gives each release's commit, rebuild command and sign-off run.
+     - README releases table

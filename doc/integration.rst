@@ -13,6 +13,10 @@ only by the CONTROL register and the ID (see Registers): its ports, pins, outlin
 release 1.1's. Figures that rest on the SRAM macros' typical view or on the specification's count of 8 mW a macro
 are marked as estimates.
 
+The repository's head builds release 2.0, which is not signed off yet. Its ports, pins, outline and register map are
+release 1.2's. Its clock tree is new, so its clock latency figures will replace release 1.2's below once it is signed
+off, and it carries spare cells for metal-only ECOs (see Spare cells), listed in one more view.
+
 Views
 -----
 
@@ -54,6 +58,10 @@ what the table says.
      - ``txp_ss_100C_1v60.lib``, ``txp_tt_025C_1v80.lib``, ``txp_ff_n40C_1v95.lib``
      - OpenSTA. Each model is instantiated in a wrapper and timed against the functional constraints, with paths
        into and out of the model on both clocks.
+   * - spare cells (release 2.0)
+     - ``txp_spares.txt``
+     - not read back. Written by the finish stage from the final database, with each spare and tie cell's kit cell
+       and centre in um.
    * - IHP reference
      - ``ihp/txp_ihp.v``, ``ihp/txp_ihp.sdc``
      - OpenSTA at slow_1p08V_125C. The constraints are standalone, check_setup is clean, and both clocks time

@@ -211,8 +211,11 @@ flip-flops (the bit and its read select) and no clock gate.
 
 Release 1.2 made the change as an ECO on release 1.1's routed database, with the RTL as frozen and the change as
 a patch that the build applied to a copy. Release 2.0 is a full-layer build, so the patch is written back into the
-RTL and the ECO's scripts leave the flow. That is the only RTL change after the first freeze, and commit d58bc4f is
-the RTL freeze of release 2.0. Function, register map and ID are release 1.2's.
+RTL and the ECO's scripts leave the flow, with its sign-off configuration and make targets, so release 1.2
+rebuilds only at its own commit. That is the only RTL change after the first freeze, and commit d58bc4f is the RTL
+freeze of release 2.0. The outline stays the one frozen at the first RTL freeze. Function, register map and ID are
+release 1.2's: the ID names the register interface, which does not change. The synthesized netlist of release 2.0
+equals that of release 1.2's patched RTL byte for byte (run eco 2's build/eco1/txp/synth.v).
 
 Clocking and reset
 ------------------
@@ -293,14 +296,14 @@ part holds ten or fewer. Hub, taps and sectors are all found by query of the pla
 the floorplan. No buffer drives more than one long wire, since the builder's forks of two to four branches of
 several hundred microns took 0.5 to 0.85 ns a stage in run clock 2.
 
-A stage's delay at ss follows from its load. For a clkbuf_16 at 100 C and 1.60 V we take
+A stage's delay at ss follows from its load. For a clkbuf_16 at 100 C and 1.60 V the kit's Liberty gives about
 
     d = 0.21 ns + 1.0 ns/pF x C + 0.35 x (input slew - 0.05 ns),  output slew about 1.5 ns/pF x C
 
-from the kit's Liberty. The clock layers met3 and met4 carry 0.23 and 0.19 fF/um at ss by the extraction rules, so
-we use 0.21 fF/um, and 0.21 ohm/um. A clkbuf_16 input is 7.9 fF and a sdlclkp_4 clock input 4.2 fF. Wire resistance
-adds at most 0.09 ns on a 2.2 mm sector wire, so each sector wire is driven in one stage: a repeater would add its
-own 0.21 ns and save less than that in load.
+up to an input slew of about 0.5 ns, and more than that above it. The clock layers met3 and met4 carry 0.23 and 0.19
+fF/um at ss by the extraction rules, so we use 0.21 fF/um, and 0.21 ohm/um. A clkbuf_16 input is 7.9 fF and a
+sdlclkp_4 clock input 4.2 fF. A 2.2 mm sector wire adds 0.10 to 0.14 ns of its own (462 ohm, 0.46 pF), less than a
+repeater's 0.21 ns, so each sector wire is driven in one stage.
 
 .. list-table::
    :header-rows: 1
@@ -308,43 +311,58 @@ own 0.21 ns and save less than that in load.
    * - stage, latest path
      - load
      - expected at ss
-   * - root
+   * - clock port and pin wire
+     - clkbuf_8 driver of the constraints
+     - 0.03 to 0.10 ns
+   * - root and trunk
      - trunk 0.11 pF, 16 sector drivers 0.13 pF
-     - 0.47 ns, slew 0.36 ns
+     - 0.48 ns, slew 0.38 ns, and 0.02 ns of wire
    * - sector driver, hub to the southeast sector
-     - 2.2 mm of wire 0.46 pF, 8 branch drivers 0.06 pF
-     - 0.85 ns, slew 0.8 ns
+     - 2.2 mm of wire 0.46 pF, up to 12 branch drivers 0.09 pF
+     - 0.89 ns and 0.10 to 0.14 ns of wire, slew 0.8 ns
    * - branch driver
      - 100 to 300 um of wire, one tap
-     - 0.50 ns, of which 0.26 ns is the slew of the sector wire
+     - 0.55 to 0.65 ns, mostly from the slew of the sector wire
    * - tap
-     - 16 cluster cells, about 400 um of wire, 0.17 pF
-     - 0.39 ns
+     - up to 16 cluster cells within 400 um, 0.15 to 0.21 pF
+     - 0.38 to 0.47 ns
    * - gate copy and drive buffer
      - run route 10's mean
      - 0.67 ns
    * - latest register
      -
-     - 2.9 ns from the pin, 3.0 ns with the clock port's driver and the pin wire
+     - 3.3 to 3.4 ns from the clock edge
 
-The taps near the hub reach their registers in about 1.4 ns. A delay cell ahead of each early tap then brings it
-to within 0.08 ns of the latest, and the cluster cells below each tap are balanced the same way, so at the tree
-stage the mean insertion delay is the latest path's plus up to the tolerance, about 3.1 ns, with a spread of 0.3 ns
-(placement estimates). Run route 12 came out 0.18 ns lower once routed, which gives about 2.9 ns at sign-off.
+The taps nearest the hub reach their registers about 1.5 ns earlier, so the tree stage puts a chain of delay cells
+ahead of each early tap, one cell a round, until it is within 0.08 ns of the latest, and then balances the cluster
+cells below each tap the same way. At the tree stage the mean then lies just below the latest path, about 3.3 ns,
+with a spread of about 0.3 ns (placement estimates). Run route 12 came out 0.18 ns lower once routed than at its
+tree stage, which gives about 3.1 to 3.2 ns at sign-off against the 3.50 ns target. Every figure here is a late
+arrival with the constraints' 5% derate, as sign-off and the own clock latency check measure it.
 
 Routed arrivals part from the placement estimates by branch: in run route 12 by 0.47 ns from one branch to
 another (standard deviation 0.103 ns), which took the register skew from 0.30 ns at the tree stage to 0.64 ns.
-The route stage therefore balances the taps again on the global routes' parasitics, before its timing repair. Each
-round changes only the delay cell ahead of a tap, swapped for one of seven sizes (0.15 to 0.80 ns nominal at ss),
-added or removed, and routes only those nets again, so the routes that it was measured on stay. We expect the
-routed skew to stay near the tree stage's 0.3 ns, within the 0.50 ns target.
+The route stage therefore balances the taps again on the global routes' parasitics, before its timing repair.
+Raising every tap to the latest would raise the mean with it, so the target of each clock is set once, at the
+latest tap that has no delay cell in front, since only those cannot come down. In each of at most four rounds the
+delay cell next to each tap that is off by more than 0.04 ns is swapped for one of nine sizes (clkbuf_1 to
+dlygate4sd3_1), added or removed, where the delays measured in place say that this brings the tap closer. Only
+those nets are routed again, so the routes that the arrivals were measured on stay. The spare flops' clock pins are
+tied, so the tree's queries and the latency check, which take the registers on each clock, never see them.
 
-The read latch relation holds within each wrapper: latches and clk1 share the read root, and a tap delay cell sits
-above the root, where it moves both alike. A shorter tree above the root also cuts the derate spread that the
-delay cell ahead of the inverter has to cover. ``apb_clk`` gets a tree of its own by the same rules, with a root at
-its own pin. The port budgets are taken against the mean register arrival, so a shorter tree moves them with it. Hold at
-an input port register still carries the 5% late derate on its whole clock path, about 0.23 ns at 4.6 ns of
-insertion and 0.16 ns at 3.3 ns, so the hold buffers on the inputs should fall. The clock nets are routed on met3 and met4
+The read latch relation is set within each wrapper. The latches hang from the read root and its twins, and clk1
+from the root's delay cell, fed from the root's net or by a feed buffer on the root's input net, so the two part
+below the tap, where a cluster balance cell can sit on one side only. The tree stage therefore sizes the delay cell
+from the margin that it measures after balancing, at ss and ff with the derates, the route stage enlarges it where
+the global routes took the margin, and the own latch check measures it at ss, tt and ff on the extracted layout. A
+tap delay cell sits above all of them and moves both alike. ``apb_clk`` gets a tree of its own by the same rules,
+with a root at its own pin.
+
+The port budgets are taken against the mean register arrival at each corner, so a shorter tree moves them with
+it. Hold at an input port register still carries the 5% late derate on its clock path, which at ff falls from
+0.084 ns at release 1.1's 1.67 ns mean to about 0.061 ns at 1.22 ns, so the hold buffers on the inputs should fall
+a little. The block's insertion delay drops by about 1.3 ns at ss and 0.45 ns at ff against release 1.2, which
+the chip's clock balancing must take from the new views. The clock nets are routed on met3 and met4
 with the global router's resistance-aware mode. Without that mode the router detoured the tree round the crowded
 band below the north row on met1 and met2.
 

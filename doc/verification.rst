@@ -412,6 +412,14 @@ leaves with the APB side out of reset, while CONTROL reads the written value (ca
 five cut writes were followed by a frame on the idle ring that took the bypass after CONTROL read 1 or queued
 after it read 0).
 
+Release 2.0 bench
+-----------------
+
+Release 2.0 has release 1.2's change in its RTL, so its testbench is release 1.2's: the frozen bench with the
+release 1.2 patch applied, now the files in ``tb/`` themselves. ``signoff lock`` holds them equal to the locked copy,
+so the bench does not change in this release, and ``designs/txp.json`` lists release 1.2's runs. Misses would stand
+in tb/pending, which is empty.
+
 Checks on the layout
 --------------------
 
@@ -458,6 +466,21 @@ fail once on a damaged input, named in the table.
        DESIGN line aside, must equal release 1.1's, and each must hold pins
      - not in route 3; run eco 1: equal, 653 pins
      - a copy of release 1.1's abstract with the pin add_class[0] moved by 0.1 um, and an empty file
+   * - clock latency targets (``make clock-latency``, release 2.0)
+     - the join of the three corners fails where the ring_clk registers at ss have a mean over 3.50 ns or a skew
+       over 0.50 ns
+     - not in route 3
+     - release 1.1's layout of run eco 2: FAIL, mean 4.573 ns over 3.50 ns
+   * - antenna diodes (antenna_diodes.tcl, ``make check-antenna-diodes``)
+     - every antenna diode's pin on a net that holds a driver or another pin
+     - not in route 3; release 1.1 of run eco 2: PASS, 6,383 diodes
+     - release 1.2's layout of run eco 2: FAIL, 6 of 6,512 diodes with no net
+   * - spare flops in the chain checks (scan shift, layout targets; release 2.0)
+     - each spare_* flop off every chain with SCE, SCD and D tied low, RESET_B tied high and CLK tied; any other
+       state fails
+     - not in route 3; release 2.0's spare stage: 100 spare flops apart, 0 problems
+     - copies of the spare stage's database with one spare's SCE on scan_en, its CLK on ring_clk, or the spare
+       stitched into chain 3
 
 The damaged inputs were copies under a build folder; the committed files were not changed for them. On the
 layout of run route 7 every own check passed again inside its ``make signoff``, with the SRAM latch margin at
