@@ -83,15 +83,20 @@ summary "routed layout" $before
 # none lies more than clock_window below the latest cluster. Where a tap has such clusters and all of its
 # clusters can move, one delay cell in front of the tap raises them together, as far as the latest of them
 # allows; each cluster still low after that gets a delay cell of its own in front of its input. In run route 14
-# a cell for every low cluster took 509 cells; on its routed layout this order took 91 tap cells and 75 cluster
-# cells. Each cell is chosen by its nominal delay at ss, then swapped for the next smaller or larger one where the
-# estimate in place misses. The cells of a cluster lie within 0.013 ns of each other (run route 13), and the
-# window leaves the rest of the target for that and for the change to the final layout. Only delay is added: the
-# latest clusters stay as they are. The read latch roots and the SRAM write clocks are left alone, since the read
-# latch margin and the SRAM timing rest on them, and so are the taps above them. A wrapper's read group (root, twins
-# and feed buffer) moves as a whole instead, by a delay cell in front of all of it: in run route 14 the latches of
-# three wrappers were the earliest registers, at 2.958 to 3.04 ns against a latest of 3.566.
-set clock_window 0.42                   ;# ns at ss
+# a cell for every low cluster took 509 cells; on its routed layout this order takes about 150. Each cell is
+# chosen by its nominal delay at ss, then swapped for the next smaller or larger one where the registers below it,
+# measured in place from the cell's input with a wire estimate on each changed net, leave the window. The first
+# form of this step measured each cell alone, without the wires: on route 14's routed layout a delay cell in front
+# of a wrapper's read group, on a 202 um net, read 0.407 ns and moved the latches by 0.90 ns once routed, and the
+# skew came out at 0.793 ns. With the present measure, the 685 clusters that lay behind the same cells as in that
+# run read within -0.077 to +0.092 ns of their routed and extracted arrivals (mean -0.016, standard deviation
+# 0.027). The cells of a cluster lie within 0.013 ns of each other (run route 13). The window of 0.38 ns leaves
+# 0.12 ns of the 0.50 ns target for both. Only delay is added: the latest clusters stay as they are. The read latch
+# roots and the SRAM write clocks are left alone, since the read latch margin and the SRAM timing rest on them, and
+# so are the taps above them. A wrapper's read group (root, twins and feed buffer) moves as a whole instead, by a
+# delay cell in front of all of it, or in front of its tap where the tap drives nothing else: in run route 14 the
+# latches of three wrappers were the earliest registers, at 2.958 to 3.04 ns against a latest of 3.566.
+set clock_window 0.38                   ;# ns at ss
 set clock_cells 0
 proc ring_clusters {} {
     set sinks {}
@@ -114,49 +119,112 @@ proc clock_delay_cell {need room aim} {
     }
     return [lindex $best 0]
 }
-# Delay of a delay cell in place at ss, from its input to its output. A net whose pins change loses its extracted
-# parasitics, so the arrivals at the cell read early, but its own delay does not.
-proc cell_delay {cell} {
-    expr {[arrival [get_pins [[$cell findITerm X] getName]] rise max ss "ring_clk ^"]
-        - [arrival [get_pins [[$cell findITerm A] getName]] rise max ss "ring_clk ^"]}
+# Wire of a net whose pins changed. Such a net loses its extracted parasitics, and with bare pins a delay cell
+# that drives a long net reads far too fast: in front of the read group of one wrapper, on a 202 um net, a
+# dlymetal6s2s_1 read 0.407 ns in place and moved the latches by 0.90 ns once routed (trial on run route 14's
+# routed layout). So each changed net gets a lumped wire capacitance from its pins' bounding box: 0.15 fF/um put
+# that group within 0.036 ns and three others within 0.026 ns of their routed arrivals. The figure lies just
+# above what the extraction gives the tap net of that group (25.6 fF on a 202 um box, 0.127 fF/um). The loads
+# are taken off again once the clock step ends, before the repairs, which see bare pins as before.
+set wire_cap_per_um 0.00015             ;# pF/um
+set estimated_nets [dict create]
+proc estimate_wire {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+        - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set_load [expr {$span * $::wire_cap_per_um}] [get_nets [$net getName]]
+    dict set ::estimated_nets [$net getName] 1
+}
+proc clear_wire_estimates {} {
+    dict for {name -} $::estimated_nets {
+        if {[[ord::get_db_block] findNet $name] ne "NULL"} { set_load 0.0 [get_nets $name] }
+    }
+    set ::estimated_nets [dict create]
+}
+proc clock_front {cell name net pins} {
+    set front [drive_through $cell $name $net $pins]
+    estimate_wire $net
+    estimate_wire [[$front findITerm X] getNet]
+    return $front
 }
 
-# Swaps each cell of fronts {cell {times}} one step along the ladder while the times plus its delay leave the
-# window, and takes out a smallest cell that still puts them above it; returns {cell delay} as measured after at
-# most three rounds, 0 for a cell taken out (listed in removed_fronts). low_check 0 leaves the low side alone.
+# Swaps each front cell one step along the ladder while the latest register arrival below it leaves the window,
+# and takes out a smallest cell that still puts it above. fronts is {cell {sink {before below} ...}}: for each
+# cluster cell input below the cell, its latest register arrival before the cell went in, and how far those
+# registers lay below the pin that the cell now drives. The net that feeds a new cell loses its extracted
+# parasitics, and with a lumped load in their place everything on it reads early, so each sink is measured from
+# the cell's input pin down: before + (registers - cell input) - below. That counts the cell, its output wire and
+# the slower input slew that it gives the clock buffers below it, and leaves the wires above as the routes have
+# them. Returns {sink arrival} as measured after at most three rounds; a cell taken out is listed in
+# removed_fronts, and its sinks keep their arrival before. low_check 0 leaves the low side alone.
 set removed_fronts [dict create]
+proc take_out_front {name} {
+    set front [[ord::get_db_block] findInst $name]
+    set output [[$front findITerm X] getNet]
+    set input [[$front findITerm A] getNet]
+    move_loads [loads_of $output] $input
+    odb::dbInst_destroy $front
+    odb::dbNet_destroy $output
+    estimate_wire $input
+    dict set ::removed_fronts $name 1
+}
+proc front_arrivals {fronts} {
+    set sinks {}
+    dict for {name entries} $fronts { lappend sinks {*}[dict keys $entries] }
+    set registers [dict get [cluster_arrivals $sinks] ring_clk]
+    set measured [dict create]
+    dict for {name entries} $fronts {
+        set removed [dict exists $::removed_fronts $name]
+        if {!$removed} {
+            set front [[ord::get_db_block] findInst $name]
+            set input [arrival [get_pins [[$front findITerm A] getName]] rise max ss "ring_clk ^"]
+        }
+        dict for {sink entry} $entries {
+            lassign $entry before below
+            dict set measured $sink [expr {$removed ? $before
+                : $before + [dict get $registers $sink] - $input - $below}]
+        }
+    }
+    return $measured
+}
 proc settle_fronts {fronts low high low_check} {
     set ladder [dict keys $::tap_delay_cells]
-    set delays [dict create]
     for {set round 0} {$round <= 3} {incr round} {
-        sta::worst_slack_cmd max
+        set measured [front_arrivals $fronts]
+        if {$round == 3} { break }
         set swaps 0
-        dict for {name times} $fronts {
+        dict for {name entries} $fronts {
             if {[dict exists $::removed_fronts $name]} { continue }
             set front [[ord::get_db_block] findInst $name]
-            set delay [cell_delay $front]
-            dict set delays $name $delay
-            if {$round == 3} { continue }
+            set times [lmap sink [dict keys $entries] { dict get $measured $sink }]
             set index [lsearch -exact $ladder [[$front getMaster] getName]]
-            if {[tcl::mathfunc::max {*}$times] + $delay > $high && $index == 0} {
-                set output [[$front findITerm X] getNet]
-                move_loads [loads_of $output] [[$front findITerm A] getNet]
-                odb::dbInst_destroy $front
-                odb::dbNet_destroy $output
-                dict set ::removed_fronts $name 1
-                dict set delays $name 0.0
+            if {[tcl::mathfunc::max {*}$times] > $high && $index == 0} {
+                take_out_front $name
                 incr swaps
-            } elseif {[tcl::mathfunc::max {*}$times] + $delay > $high} {
+            } elseif {[tcl::mathfunc::max {*}$times] > $high} {
                 $front swapMaster [master [lindex $ladder $index-1]]
                 incr swaps
-            } elseif {$low_check && [tcl::mathfunc::min {*}$times] + $delay < $low && $index < [llength $ladder] - 1} {
+            } elseif {$low_check && [tcl::mathfunc::min {*}$times] < $low && $index < [llength $ladder] - 1} {
                 $front swapMaster [master [lindex $ladder $index+1]]
                 incr swaps
             }
         }
         if {$swaps == 0} { break }
     }
-    return $delays
+    return $measured
+}
+
+proc kept_fronts {fronts} {
+    llength [lmap name [dict keys $fronts] { expr {[dict exists $::removed_fronts $name] ? [continue] : 1} }]
+}
+proc front_master {name} {
+    string map {sky130_fd_sc_hd__ {}} [[[[ord::get_db_block] findInst $name] getMaster] getName]
 }
 
 proc clock_on_extraction {file} {
@@ -164,46 +232,113 @@ proc clock_on_extraction {file} {
     lassign [ring_clusters] latest arrivals all
     set low [expr {$latest - $clock_window}]
     set high [expr {$latest - 0.03}]
+    set first [tcl::mathfunc::min {*}[dict values $all]]
+    set front_of [dict create]
+    set block [ord::get_db_block]
+
+    # Arrival at each cluster cell input and tap input before any change, so that each cell's effect can be
+    # measured from the pin that it takes over
+    set regions [dict filter [tap_regions] script {tap entry} { expr {[lindex $entry 0] eq "ring_clk"} }]
+    set pin_at [dict create]
+    foreach pin [concat [dict keys $all] [lmap tap [dict keys $regions] { $tap findITerm A }]] {
+        dict set pin_at $pin [arrival [get_pins [$pin getName]] rise max ss "ring_clk ^"]
+    }
 
     # Read groups: a wrapper's read root, its twins and its feed buffer share one input net, and the latches and
     # clk1 both hang below them, so one delay cell in front of the whole group moves both and keeps their
     # relation. The group moves only as far as its latest latch allows.
+    # A twin on an input net of its own, without the feed buffer, moves its latches alone and takes from its
+    # wrapper's read latch margin, measured here before any change: it moves by at most the margin at ss less
+    # 0.10 ns (the route stage's floor), and by at most twice the margin at ff less 0.05 ns, since a delay at ff
+    # is well under half of the same delay at ss.
+    set margin_at [dict create]
+    foreach entry [read_margins] {
+        lassign $entry wrapper corner - - margin
+        dict set margin_at $wrapper $corner $margin
+    }
+    set read_caps [dict create]
     set read_fronts [dict create]
-    set block [ord::get_db_block]
+    set read_nets [dict create]
     foreach inst [$block getInsts] {
-        if {![regexp {^read_clock_root_(\d+)$} [$inst getName] -> number]} { continue }
+        if {![regexp {^read_clock_root_(\d+)(_twin\d+)?$} [$inst getName] -> number]} { continue }
         set net [[$inst findITerm A] getNet]
+        if {[dict exists $read_nets [$net getName]]} { continue }
+        dict set read_nets [$net getName] 1
         set group {}
-        set values {}
+        set sinks {}
+        set feed 0
         foreach load [loads_of $net] {
-            if {![regexp "^read_clock_(root|feed)_${number}(_twin\\d+)?\$" [[$load getInst] getName]]} { continue }
+            if {![regexp "^read_clock_(root|feed)_${number}(_twin\\d+)?\$" [[$load getInst] getName] -> kind]} { continue }
             lappend group $load
-            if {[dict exists $all $load]} { lappend values [dict get $all $load] }
+            if {$kind eq "feed"} { set feed 1 }
+            if {[dict exists $all $load]} { lappend sinks $load }
         }
-        if {[llength $values] == 0} { error "read clock root [$inst getName] has no latch arrival" }
+        if {[llength $sinks] == 0} { error "read clock root [$inst getName] has no latch arrival" }
+        set values [lmap sink $sinks { dict get $all $sink }]
         set earliest [tcl::mathfunc::min {*}$values]
         set last [tcl::mathfunc::max {*}$values]
         if {$earliest >= $low} { continue }
         set room [expr {$latest - 0.05 - $last}]
+        if {!$feed} {
+            set wrapper ""
+            foreach load [loads_of [[[[lindex $sinks 0] getInst] findITerm X] getNet]] {
+                if {[regexp {^(.*)g_latch\\?\[\d+\\?\]\.u_latch$} [[$load getInst] getName] -> wrapper]} { break }
+            }
+            set wrapper [string map {\\ {}} $wrapper]
+            if {![dict exists $margin_at $wrapper]} { error "no read latch margin for the wrapper of [$inst getName]" }
+            set cap [expr {min([dict get $margin_at $wrapper ss] - 0.10, 2 * ([dict get $margin_at $wrapper ff] - 0.05))}]
+            set room [expr {min($room, $cap)}]
+        }
         set cell [clock_delay_cell 0.0 $room [expr {min($room, $low + $clock_window / 4 - $earliest)}]]
         if {$cell eq ""} { continue }
-        set front [drive_through $cell clock_extracted_read_$clock_cells $net $group]
+        # Where the group is all that its tap drives, the cell goes in front of the tap and drives that one input,
+        # so that a weak delay cell does not drive the tap's wire (202 um for one wrapper in run route 14)
+        set driver [driver_of $net]
+        set entries [dict create]
+        if {$driver ne "NULL" && [llength [loads_of $net]] == [llength $group]
+                && [regexp {^clock_tap_} [[$driver getInst] getName]]} {
+            set input [[$driver getInst] findITerm A]
+            foreach sink $sinks {
+                dict set entries $sink [list [dict get $all $sink] [expr {[dict get $all $sink] - [dict get $pin_at $input]}]]
+            }
+            set front [clock_front $cell clock_extracted_read_$clock_cells [$input getNet] [list $input]]
+        } else {
+            foreach sink $sinks {
+                dict set entries $sink [list [dict get $all $sink] [expr {[dict get $all $sink] - [dict get $pin_at $sink]}]]
+            }
+            set front [clock_front $cell clock_extracted_read_$clock_cells $net $group]
+        }
         incr clock_cells
-        dict set read_fronts [$front getName] $values
+        dict set read_fronts [$front getName] $entries
+        if {!$feed} { dict set read_caps [$front getName] $cap }
+        foreach sink $sinks { dict set front_of $sink [$front getName] }
     }
-    set read_delays [settle_fronts $read_fronts $low $high 1]
-    dict for {name delay} $read_delays {
-        puts [format "eco: read group front %s %s, %.3f ns, latches %.3f to %.3f ns before" $name \
-            [[[$block findInst $name] getMaster] getName] $delay {*}[lsort -real [list \
-            [tcl::mathfunc::min {*}[dict get $read_fronts $name]] [tcl::mathfunc::max {*}[dict get $read_fronts $name]]]]]
+    set times $all
+    set measured [settle_fronts $read_fronts $low $high 1]
+    dict for {name cap} $read_caps {
+        if {[dict exists $::removed_fronts $name]} { continue }
+        set shift [tcl::mathfunc::max {*}[lmap {sink entry} [dict get $read_fronts $name] {
+            expr {[dict get $measured $sink] - [lindex $entry 0]} }]]
+        if {$shift > $cap} {
+            take_out_front $name
+            puts [format "eco: read group front %s moved a twin by %.3f ns, over %.3f ns of its margin, taken out" \
+                $name $shift $cap]
+            dict for {sink entry} [dict get $read_fronts $name] { dict set measured $sink [lindex $entry 0] }
+        }
     }
-    set first [tcl::mathfunc::min {*}[dict values $arrivals]]
-    set times $arrivals
+    set times [dict merge $times $measured]
+    dict for {name entries} $read_fronts {
+        set before [lmap {sink entry} $entries { lindex $entry 0 }]
+        set after [lmap sink [dict keys $entries] { dict get $measured $sink }]
+        puts [format "eco: read group front %s %s, latches %.3f to %.3f ns before, %.3f to %.3f ns after" $name \
+            [expr {[dict exists $::removed_fronts $name] ? "taken out" : [front_master $name]}] \
+            [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+            [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+    }
 
     # Taps whose clusters can all move, with one of them low
     set tap_fronts [dict create]
-    set tap_of [dict create]
-    dict for {tap entry} [tap_regions] {
+    dict for {tap entry} $regions {
         lassign $entry clock sinks
         if {$clock ne "ring_clk" || [llength $sinks] == 0} { continue }
         if {[llength [lmap sink $sinks { expr {[dict exists $arrivals $sink] ? [continue] : 1} }]] > 0} { continue }
@@ -215,64 +350,57 @@ proc clock_on_extraction {file} {
         set cell [clock_delay_cell 0.0 $room [expr {min($room, $low + $clock_window / 4 - $earliest)}]]
         if {$cell eq ""} { continue }
         set input [$tap findITerm A]
-        set front [drive_through $cell clock_extracted_tap_$clock_cells [$input getNet] [list $input]]
+        set entries [dict create]
+        foreach sink $sinks {
+            dict set entries $sink [list [dict get $arrivals $sink] [expr {[dict get $arrivals $sink] - [dict get $pin_at $input]}]]
+        }
+        set front [clock_front $cell clock_extracted_tap_$clock_cells [$input getNet] [list $input]]
         incr clock_cells
-        dict set tap_fronts [$front getName] $values
-        foreach sink $sinks { dict set tap_of $sink [$front getName] }
+        dict set tap_fronts [$front getName] $entries
+        foreach sink $sinks { dict set front_of $sink [$front getName] }
     }
-    set tap_delays [settle_fronts $tap_fronts $low $high 0]
-    dict for {sink front} $tap_of {
-        dict set times $sink [expr {[dict get $arrivals $sink] + [dict get $tap_delays $front]}]
-    }
+    set times [dict merge $times [settle_fronts $tap_fronts $low $high 0]]
 
-    # Clusters still low
+    # Clusters still low with the read group and tap cells in place
     set changed [dict create]
-    set cluster_of [dict create]
-    dict for {sink time} $times {
+    dict for {sink time} $arrivals {
+        set time [dict get $times $sink]
         if {$time >= $low} { continue }
         set cell [clock_delay_cell [expr {$low - $time}] [expr {$latest - 0.05 - $time}] \
             [expr {$low + $clock_window / 4 - $time}]]
         if {$cell eq ""} { error "no delay cell for cluster [[$sink getInst] getName], [format %.3f $time] ns" }
-        set front [drive_through $cell clock_extracted_balance_$clock_cells [$sink getNet] [list $sink]]
+        set entries [dict create $sink [list $time [expr {[dict get $all $sink] - [dict get $pin_at $sink]}]]]
+        set front [clock_front $cell clock_extracted_balance_$clock_cells [$sink getNet] [list $sink]]
         incr clock_cells
-        dict set changed [$front getName] [list $time]
-        dict set cluster_of [$front getName] $sink
+        dict set changed [$front getName] $entries
+        dict lappend front_of $sink [$front getName]
     }
-    set cluster_delays [settle_fronts $changed $low $high 1]
-    set predicted $times
-    dict for {front entry} $changed {
-        dict set predicted [dict get $cluster_of $front] [expr {[lindex $entry 0] + [dict get $cluster_delays $front]}]
-    }
+    set predicted [dict merge $times [settle_fronts $changed $low $high 1]]
+    clear_wire_estimates
 
     set channel [open $file w]
     puts $channel "# generated by flow/eco.tcl: ring_clk delay cells put in on the routed layout's extraction, latest\
-        register ns at ss before and expected after, with each delay cell's own delay as measured in place"
+        register ns at ss before and as measured after from each cell's input, with lumped wire estimates on the\
+        changed nets"
     puts $channel [format "# latest cluster %.3f ns, lower bound %.3f ns" $latest $low]
-    puts $channel [format "%-60s %-34s %8s %8s %8s" "cluster cell input" "delay cells" before after delay]
-    dict for {sink time} $arrivals {
-        set cells {}
-        set delay 0.0
-        if {[dict exists $tap_of $sink] && ![dict exists $::removed_fronts [dict get $tap_of $sink]]} {
-            set front [dict get $tap_of $sink]
-            lappend cells "tap:[string map {sky130_fd_sc_hd__ {}} [[[[ord::get_db_block] findInst $front] getMaster] getName]]"
-            set delay [expr {$delay + [dict get $tap_delays $front]}]
-        }
-        dict for {front other} $cluster_of {
-            if {$other ne $sink || [dict exists $::removed_fronts $front]} { continue }
-            lappend cells [string map {sky130_fd_sc_hd__ {}} [[[[ord::get_db_block] findInst $front] getMaster] getName]]
-            set delay [expr {$delay + [dict get $cluster_delays $front]}]
-        }
+    foreach {sink time} [lrange [lsort -stride 2 -index 1 -real $predicted] 0 19] {
+        puts $channel [format "# among the earliest after: %s %.3f ns" [$sink getName] $time]
+    }
+    puts $channel [format "%-60s %-40s %8s %8s %8s" "cluster cell input" "delay cells" before after change]
+    dict for {sink time} $all {
+        if {![dict exists $front_of $sink]} { continue }
+        set cells [lmap name [dict get $front_of $sink] {
+            expr {[dict exists $::removed_fronts $name] ? [continue] : [front_master $name]} }]
         if {[llength $cells] == 0} { continue }
-        puts $channel [format "%-60s %-34s %8.3f %8.3f %8.3f" [$sink getName] [join $cells +] $time \
-            [dict get $predicted $sink] $delay]
+        puts $channel [format "%-60s %-40s %8.3f %8.3f %8.3f" [$sink getName] [join $cells +] $time \
+            [dict get $predicted $sink] [expr {[dict get $predicted $sink] - $time}]]
     }
     close $channel
-    puts [format "eco: clock on extraction: ring_clk clusters %.3f to %.3f ns at ss, %d tap and %d cluster delay\
-        cells, then %.3f to %.3f ns expected, see %s" $first $latest \
-        [expr {[dict size $tap_fronts] - [llength [lmap f [dict keys $tap_fronts] { expr {[dict exists $::removed_fronts $f] ? 1 : [continue]} }]]}] \
-        [expr {[dict size $changed] - [llength [lmap f [dict keys $changed] { expr {[dict exists $::removed_fronts $f] ? 1 : [continue]} }]]}] \
-        [tcl::mathfunc::min {*}[dict values $predicted]] [tcl::mathfunc::max $latest {*}[dict values $predicted]] $file]
-    return [expr {[dict size $tap_fronts] + [dict size $changed] - [dict size $::removed_fronts]}]
+    puts [format "eco: clock on extraction: ring_clk clusters %.3f to %.3f ns at ss, %d read group, %d tap and %d\
+        cluster delay cells, then %.3f to %.3f ns as measured, see %s" $first $latest \
+        [kept_fronts $read_fronts] [kept_fronts $tap_fronts] [kept_fronts $changed] \
+        [tcl::mathfunc::min {*}[dict values $predicted]] [tcl::mathfunc::max {*}[dict values $predicted]] $file]
+    return [expr {[kept_fronts $read_fronts] + [kept_fronts $tap_fronts] + [kept_fronts $changed]}]
 }
 lassign [ring_clusters] clock_latest - clock_arrivals
 set clock_early 0
