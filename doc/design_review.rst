@@ -14,8 +14,8 @@ testbench.
 Release 2.0's plan (the change written back into the RTL, the clock tree drawn from the floorplan and the spare
 cells) was reviewed by a reader who had only the requirements, the plan and the interface note, and who worked the
 stage delays, the read latch relation, hold at the ports and the spares through them (G1 to G14). Rows R2a to R2e
-are the points of the job's own review. Where the covering run is the first full run of release 2.0, the row says
-so: that run had not ended when the rows were written.
+are the points of the job's own review. The first full run of release 2.0 was run route 13; release 2.0 was
+signed off by run route 15.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +201,7 @@ so: that run had not ended when the rows were written.
      - The stage table is redone from the Liberty tables with the wire delays and gives 3.3 to 3.4 ns, and the plan
        states that the figures are derated late arrivals.
      - run clock 3 (tree stage on release 2.0's placement: 3.164 to 3.506 ns, mean 3.300); ``make clock-latency``
-       on the final layouts: mean 3.201 ns (run route 13) and 3.248 ns (run route 14) at ss
+       on the final layouts: mean 3.201 ns (run route 13), 3.248 ns (run route 14) and 3.312 ns (run route 15) at ss
    * - G2
      - The taps nearest the hub need more delay than the route stage's largest cell (0.80 ns), and a target raised
        to each round's latest tap ratchets every tap up.
@@ -242,7 +242,8 @@ so: that run had not ended when the rows were written.
      - The hold saving at the input ports was given at ss, where hold is judged at ff.
      - medium
      - The plan gives the ff figures (derate 0.084 to 0.061 ns) and the latency change that the chip must take.
-     - sign-off hold at ff in func and shift; hold buffers counted in the release note (first full run)
+     - sign-off hold at ff in func and shift (+0.090 ns in run route 15); hold buffers counted in the release note
+       (3,142 against release 1.2's 2,881, not split by where they sit)
    * - G8
      - The route stage's rebalance might not converge with a coarse cell ladder and stale routes of moved cells.
      - medium
@@ -254,8 +255,8 @@ so: that run had not ended when the rows were written.
      - medium
      - Clock power is a bounded goal in the sign-off configuration. Run route 13 missed it (24.151 mW); the tree
        stage now sizes the tree to its slack and the ECO's balance uses fewer delay cells.
-     - sign-off goals: run route 13 failed (24.151 mW), run route 14 failed (20.786 mW); open until a full run
-       passes
+     - sign-off goals: run route 13 failed (24.151 mW), run route 14 failed (20.786 mW), run route 15 passed
+       (19.988 mW)
    * - G10
      - A spare flop used by an ECO keeps its name and then fails the chain check; the islands hold no clock buffer,
        delay cell or lockup latch.
@@ -269,12 +270,12 @@ so: that run had not ended when the rows were written.
      - medium
      - No entry was needed where the groups could run before routing.
      - sign-off equiv (6 of 6), rtl, gatesim (24 of 24), structure (0 unlisted constant outputs) on the spare
-       stage's database; LVS and DRC in the first full run
+       stage's database; LVS and DRC in every full run (runs route 13 to 15), clean
    * - G12
      - The spares' 8,070 um2 with their 600 tie cells raise utilization by 0.14 points.
      - low
      - Counted in the plan.
-     - layout targets check on the final layout (first full run)
+     - layout targets check on the final layouts (47.4%, 47.3% and 47.3% in runs route 13 to 15)
    * - G13
      - Two RTL freeze commits, an unchanged ID on a new build, and the ECO's configuration left undefined.
      - medium
@@ -297,15 +298,17 @@ so: that run had not ended when the rows were written.
      - A bounded total-power goal would fail on the workload's noise.
      - medium
      - Only clock power is bounded; total power is a goal without a bound.
-     - sign-off goals (first full run)
+     - sign-off goals of runs route 13 to 15 (power_mw recorded with no bound: 161.04, 157.64 and 156.84 mW)
    * - R2c
      - The insertion delay and skew targets rest on balancing against routed parasitics, which did not converge in
        run route 2.
      - high
      - Shown on one trial first: the taps balanced on the global routes. Run route 13 showed that this was not
        enough (skew 0.740 ns on the extraction), so the ECO stage balances the clusters again on the routed
-       layout's extraction, by read group, tap and cluster.
-     - run clock 3; runs route 13 and 14 (skew 0.740 and 0.609 ns); open until a full run meets 0.50 ns
+       layout's extraction, by read group, tap and cluster, each delay cell measured in place with a wire
+       estimate on the nets that it changes (the trial on run route 14's routed layout is in
+       runs/route_fifteenth.rst).
+     - run clock 3; runs route 13 and 14 (skew 0.740 and 0.609 ns); run route 15 met it (0.444 ns, mean 3.312 ns)
    * - R2d
      - Spare flops that are not scan flops could never be stitched, and scan spares off chain must not fail the
        chain check.

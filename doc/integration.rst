@@ -2,26 +2,23 @@ Santol-TXP integration notes
 ============================
 
 The chip holds two Santol-TXP blocks, one for each ringlet. Each is a flat hard block on sky130 (sky130_fd_sc_hd)
-with nine SRAM macros inside, handed to chip integration as release 1.2. These notes give what the chip team needs
+with nine SRAM macros inside, handed to chip integration as release 2.0. These notes give what the chip team needs
 to place, connect, time and verify both instances from the views alone. What the block does at its ports and
 registers is specified in the Santol-TXP interface.
 
-Every figure measured on the layout comes from run eco 1, the sign-off of release 1.2's layout (SIGNOFF PASS) and
-``make eco1-checks`` on it; runs/eco_first.rst says how that layout was built. Run eco 2, one ``make signoff``
-from a clean clone, built the same databases and signed them off again (runs/eco_second.rst). Release 1.2 differs from release 1.1
-only by the CONTROL register and the ID (see Registers): its ports, pins, outline, abstract pins and constraints are
-release 1.1's. Figures that rest on the SRAM macros' typical view or on the specification's count of 8 mW a macro
-are marked as estimates.
-
-The repository's head builds release 2.0, which is not signed off yet. Its ports, pins, outline and register map are
-release 1.2's. Its clock tree is new, so its clock latency figures will replace release 1.2's below once it is signed
-off, and it carries spare cells for metal-only ECOs (see Spare cells), listed in one more view.
+Every figure measured on the layout comes from run route 15, the sign-off of release 2.0's layout (SIGNOFF PASS),
+and the own checks in the same ``make signoff`` run (runs/route_fifteenth.rst). Release 2.0's ports, pins, outline,
+abstract pins, constraints and register map are release 1.2's: its abstract from the MACRO line to the
+obstructions is byte for byte release 1.2's. What changed for the chip is the clock insertion delay (see Clocks),
+which is about 1.3 ns shorter at ss, and the spare cells for metal-only ECOs (see Spare cells), listed in one more
+view. Figures that rest on the SRAM macros' typical view or on the specification's count of 8 mW a macro are marked
+as estimates.
 
 Views
 -----
 
-``make eco1-views`` writes release 1.2's views into ``build/eco1/txp/views/`` (``make views`` writes release
-1.1's into ``build/txp/views/``) and then reads each one back in a fresh session of the
+``make views`` writes release 2.0's views into ``build/txp/views/`` and then reads each one back in a fresh
+session of the
 tool that integration will use. A view passes only if the session reads it without a warning or an error and finds
 what the table says.
 
@@ -58,7 +55,7 @@ what the table says.
      - ``txp_ss_100C_1v60.lib``, ``txp_tt_025C_1v80.lib``, ``txp_ff_n40C_1v95.lib``
      - OpenSTA. Each model is instantiated in a wrapper and timed against the functional constraints, with paths
        into and out of the model on both clocks.
-   * - spare cells (release 2.0)
+   * - spare cells
      - ``txp_spares.txt``
      - not read back. Written by the finish stage from the final database, with each spare and tie cell's kit cell
        and centre in um.
@@ -95,7 +92,7 @@ Outline and keep-out
    * - keep-out
      - 495.04 um square at the die's northeast corner, from x = 2,664.70 um and y = 1,479.68 um to the corner
    * - utilization
-     - 46.9% of the core less the keep-out
+     - 47.3% of the core less the keep-out (layout targets check)
 
 The keep-out side is a quarter of the die height (493.68 um) rounded up to a whole row of 2.72 um. The block has
 nothing inside it below met5. Six of the block's met5 supply straps cross it (see Power grid). The chip places the
@@ -206,11 +203,11 @@ SRAM that sign-off adds (see Power).
      - block drop
      - share of the 3% left to the chip grid
    * - VDD
-     - 14.3 mV (0.80%)
-     - 39.7 mV (2.20%)
+     - 14.3 mV (0.79%)
+     - 39.7 mV (2.21%)
    * - VSS
-     - 13.8 mV (0.77%)
-     - 40.2 mV (2.23%)
+     - 13.9 mV (0.77%)
+     - 40.1 mV (2.23%)
 
 The specification's limit of 3% per rail (54 mV at 1.80 V) counts from the chip's supply to the farthest cell, and
 the drop of the chip grid to the feed points adds to the block's own drop. The chip grid must therefore hold every
@@ -229,17 +226,17 @@ parasitics.
    * - part
      - power per block
    * - total
-     - 156.5 mW, an estimate
+     - 156.8 mW, an estimate
    * - SRAM macros
      - 106.5 mW, an estimate: 34.5 mW from the macros' own Liberty views on the workload (3.08 mW for each
        1 kB macro, 4.44 mW for each 2 kB one, almost all of it internal power at the clock pins), and 72 mW that
        sign-off adds, the specification's 8 mW for each of the nine macros
    * - clock tree
-     - 20.5 mW
+     - 20.0 mW
    * - leakage
      - 0.13 mW
 
-The total is the 84.5 mW that the Liberty views give for every cell and macro on the workload, plus the 72 mW.
+The total is the 84.8 mW that the Liberty views give for every cell and macro on the workload, plus the 72 mW.
 It is an estimate because it contains the SRAM figure. The chip budgets twice the total for its two blocks.
 
 Clocks
@@ -263,20 +260,20 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 4.298
-     - 4.588
-     - 4.817
-     - 0.519
+     - 3.113
+     - 3.312
+     - 3.557
+     - 0.444
    * - tt, 25 C, 1.80 V
-     - 2.398
-     - 2.562
-     - 2.732
-     - 0.334
+     - 1.716
+     - 1.843
+     - 1.992
+     - 0.276
    * - ff, -40 C, 1.95 V
-     - 1.567
-     - 1.678
-     - 1.806
-     - 0.238
+     - 1.126
+     - 1.217
+     - 1.320
+     - 0.194
 
 .. list-table:: ``apb_clk`` at the registers, ns
    :header-rows: 1
@@ -287,24 +284,24 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 1.507
-     - 1.627
-     - 1.730
-     - 0.223
+     - 1.523
+     - 1.640
+     - 1.687
+     - 0.163
    * - tt, 25 C, 1.80 V
-     - 0.841
-     - 0.897
-     - 0.932
-     - 0.092
+     - 0.851
+     - 0.916
+     - 0.944
+     - 0.093
    * - ff, -40 C, 1.95 V
-     - 0.562
-     - 0.596
-     - 0.624
-     - 0.062
+     - 0.577
+     - 0.618
+     - 0.641
+     - 0.064
 
 The same report lists the SRAM clock pins separately. They are internal to the block and the chip needs nothing
-from them. The ``ring_clk`` registers on port paths lie within 0.20 ns of the mean at ss, 0.15 ns at tt and
-0.10 ns at ff, and the ``apb_clk`` ones within 0.11, 0.04 and 0.02 ns (sign-off's clocks check). The block has
+from them. The ``ring_clk`` registers on port paths lie within 0.17 ns of the mean at ss, 0.13 ns at tt and
+0.09 ns at ff, and the ``apb_clk`` ones within 0.12, 0.07 and 0.04 ns (sign-off's clocks check). The block has
 already absorbed these offsets in its port timing.
 
 The port budgets below count from the mean arrival, not from the clock pin. The chip tree must therefore treat each
@@ -368,7 +365,7 @@ Registers
 
 Software reaches the block through its APB3 slave (``apb_*``, 32-bit words, the two low address bits ignored).
 The register map is in the Santol-TXP interface, section Registers. Release 1.2 adds one register and changes
-the ID; every other register is as in release 1.1.
+the ID; every other register is as in release 1.1. Release 2.0's registers and ID are release 1.2's.
 
 .. list-table::
    :header-rows: 1

@@ -370,18 +370,29 @@ The global routes' estimates were not close enough. In run route 13 the taps bal
 3.111 to 3.651 ns at ss, but the extraction of the same routed layout gave 2.759 to 3.507 ns, a skew of 0.748 ns,
 and the final layout after the ECO stood within -0.039 to +0.022 ns of that extraction register by register
 (standard deviation 0.006 ns), at 2.760 to 3.500 ns. The ECO stage therefore balances the clusters once more on the
-routed layout's extraction at ss, before its repair, so that no ring_clk cluster lies more than 0.42 ns below the
-latest. Each delay cell (clkbuf_1 to dlygate4sd3_1) is chosen by the extracted arrival plus the cell's own delay
-measured in place, since the net that the cell joins loses its extracted parasitics. First each SRAM wrapper's read
-group (its read root, the root's twins and the feed buffer on their shared input net) that holds a low latch gets
-one delay cell in front of the whole group, so the latches and clk1 move together and keep their relation. Then
-each tap whose clusters can all move and has a low one gets one delay cell in front of it, as far as its latest
-cluster allows, and each cluster still low gets a cell of its own. Only delay is added, so the latest cluster and
-the mean barely move; the SRAM write clocks and the taps above them are left as they are. The 0.08 ns left of the
-0.50 ns target covers the spread within a cluster (0.013 ns at most in run route 13) and the change to the final
-layout. In run route 14, a cell for each low cluster took 509 cells and, with the read roots left alone, their
-latches stayed the earliest registers, at a skew of 0.609 ns; on that run's routed layout the steps above took 5
-read group cells, 91 tap cells and 75 cluster cells instead (runs/route_fourteenth.rst).
+routed layout's extraction at ss, before its repair, so that no ring_clk cluster lies more than 0.38 ns below the
+latest. Each delay cell (clkbuf_1 to dlygate4sd3_1) is chosen by its nominal delay and then swapped along that
+ladder where the registers below it, measured in place, leave the window. The nets that a cell joins lose their
+extracted parasitics, so each gets a lumped wire estimate of 0.15 fF/um over its pins' box, and each cluster is
+measured from the cell's input down, which leaves the wires above as the routes have them and counts the slower
+input slew that a delay cell gives the buffers below it. First each SRAM wrapper's read group (its read root, the
+root's twins and the feed buffer on their shared input net) that holds a low latch gets one delay cell in front of
+the whole group, or in front of its tap where the tap drives nothing else, so the latches and clk1 move together
+and keep their relation. A twin on an input net of its own, without the feed buffer, moves its latches alone, and
+only within its wrapper's read latch margin as measured before: by at most the margin at ss less 0.10 ns and twice
+the margin at ff less 0.05 ns. Then each tap whose clusters can all move and has a low one gets one delay cell in
+front of it, as far as its latest cluster allows, and each cluster still low gets a cell of its own. Only delay is
+added, so the latest cluster and the mean barely move; the SRAM write clocks and the taps above them are left as
+they are. The 0.12 ns left of the 0.50 ns target covers the spread within a cluster (0.013 ns at most in run route
+13) and the error of the measure against the routed result, -0.077 to +0.092 ns on run route 14's routed layout.
+
+In run route 14 a cell for each low cluster took 509 cells and, with the read roots left alone, their latches
+stayed the earliest registers, at a skew of 0.609 ns. The next form moved the read groups too but measured each
+cell alone on bare pins: on route 14's routed layout a dlymetal6s2s_1 in front of one read group, on a 202 um net,
+read 0.407 ns in place and moved the latches by 0.90 ns once routed, so the skew came out at 0.793 ns. With the
+measure above, the same layout took 7 read group cells, 101 tap cells and 132 cluster cells, and run route 15,
+whose route stage printed the same figures as route 14's, came out at 3.113 to 3.557 ns, mean 3.312, skew 0.444 ns
+(runs/route_fifteenth.rst).
 
 The read latch relation is set within each wrapper. The latches hang from the read root and its twins, and clk1
 from the root's delay cell, fed from the root's net or by a feed buffer on the root's input net, so the two part

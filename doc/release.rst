@@ -1,20 +1,127 @@
 Santol-TXP releases
 ===================
 
-Release 1.2 is release 1.1's routed block with one change to the specification, made as an ECO on release 1.1's
-final database: the CONTROL register at 0x00C with bypass_disable in bit 0, and ID 0x54585002. Release 1.1 stays
-buildable and signed off beside it. In run eco 1 (runs/eco_first.rst) the sign-off of release 1.2's configuration
-(``signoff run signoff/txp_eco1.toml --record``) gave SIGNOFF PASS on the ECO'd layout and wrote its record. In run
-eco 2 (runs/eco_second.rst), one ``make signoff`` from a clean clone of commit 6130ceb built both releases again,
-to the same databases, and gave SIGNOFF PASS on both configurations against their records, with every own check
-on both layouts passing and every view read back. The release run of the sign-off (``signoff run
-signoff/txp_eco1.toml --release``) on that layout gave SIGNOFF PASS with nothing open (31 checks, the record among
-them). It read the layout ``build/eco1/txp/final.gds`` with the SHA-256 sum
-c9ea8397465c8e60f59be35f8f7908c6273cddd3ee00e9838d2dc0cd1d0a6726, which differs from run eco 1's GDS only in the
-creation dates in its headers.
+Release 2.0 is a full-layer revision of the block, built from the source: release 1.2's CONTROL register written
+back into the RTL, a ring_clk tree drawn from the floorplan for a shorter insertion delay, and spare-cell islands for
+later metal-only ECOs. Its ports, pins, outline, register map and ID (0x54585002) are release 1.2's. In run route 15
+(runs/route_fifteenth.rst), one ``make signoff`` in a clean clone built it and gave SIGNOFF PASS with
+signoff/txp.toml, with every own check passing. Releases 1.0 to 1.2 stay signed off by their
+own runs and rebuild at their own commits (README, releases table).
+
+Release 2.0
+-----------
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL carries release 1.2's change (RTL freeze of release 2.0: commit d58bc4f). Function, registers and ID are
+  release 1.2's, and the testbench is release 1.2's. The IHP reference is synthesized from the same RTL, and its
+  traces equal the sky130 netlist's on the throughput run (9,611 cycles, none different).
+- The ring_clk tree is drawn by the tree stage (flow/cts.tcl) from the floorplan: a root at the pin, sector and
+  branch drivers to 168 taps, cluster buffers and clock gates below them, each region sized to its slack. The route
+  stage balances the taps on the global routes' parasitics, and the ECO stage balances the clusters on the routed
+  layout's extraction (doc/plan.rst, Clock tree). The mean insertion delay at ss fell from 4.588 to 3.312 ns and the
+  skew from 0.519 to 0.444 ns. ``apb_clk`` has a tree of its own by the same rules.
+- 50 spare-cell islands, 1,100 cells in all (100 scan flip-flops with reset and 400 gates, with 600 tie cells),
+  placed and fixed before the tree; listed in ``txp_spares.txt`` with the views (Santol-TXP integration notes, Spare
+  cells).
+- The ECO of release 1.2 is gone: the full build leaves no antenna diode without a net (7,524 diodes, each on a net
+  with other pins), and every incremental global route of the repair stage writes its congestion report where the
+  run record says.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.2 from run eco 1's sign-off and ``make eco1-checks`` (which run eco 2 gave again), release 2.0 from run
+route 15's sign-off, own checks and ``make timing-figures``. Setup is at ss_100C_1v60, hold at ff_n40C_1v95, clock
+arrivals are at the registers of each clock from ``make clock-latency``, and cell counts are the own count of each
+final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - ring_clk register arrival at ss: min, mean, max, skew
+     - 4.298, 4.588, 4.817, 0.519 ns
+     - 3.113, 3.312, 3.557, 0.444 ns
+   * - the same at tt
+     - 2.398, 2.562, 2.732, 0.334 ns
+     - 1.716, 1.843, 1.992, 0.276 ns
+   * - the same at ff
+     - 1.567, 1.678, 1.806, 0.238 ns
+     - 1.126, 1.217, 1.320, 0.194 ns
+   * - apb_clk register arrival at ss: min, mean, max, skew
+     - 1.507, 1.627, 1.730, 0.223 ns
+     - 1.523, 1.640, 1.687, 0.163 ns
+   * - clock tree cells (root, sectors, branches, taps)
+     - 204 (5,105 um2)
+     - 363 (4,720 um2)
+   * - balance and delay cells on the clock
+     - 899 (4,584 um2)
+     - 688 (4,409 um2), 240 of them from the ECO's balance
+   * - cluster buffers, clock gates and their drivers
+     - 1,834 (43,815 um2)
+     - 2,076 (48,243 um2)
+   * - clock power on the workload run (sign-off, tt)
+     - 20.60 mW
+     - 19.988 mW (goal: at most release 1.1's 20.5 mW)
+   * - power on the workload run, tt (an estimate)
+     - 156.51 mW
+     - 156.84 mW
+   * - setup, func, edge-triggered endpoints
+     - +0.212 ns (u_regs.rsp_rdata[1]_reg/D)
+     - +0.707 ns (u_add.add_ready[0]_reg/D)
+   * - setup, shift
+     - +6.142 ns
+     - +5.989 ns
+   * - SRAM read latches, largest time borrowed at ss, tt, ff
+     - 2.158, 1.592, 1.325 ns
+     - 2.241, 1.627, 1.344 ns
+   * - SRAM read latch margin (latches closed before clk1) at slow, typical, fast
+     - not in run eco 1's record
+     - 0.352, 0.280, 0.182 ns
+   * - hold, func and shift
+     - +0.144 ns
+     - +0.090 ns
+   * - hold buffers
+     - 2,881 (28,838 um2)
+     - 3,142 (31,450 um2)
+   * - clock-pin slew at tt
+     - 113.45 ps
+     - 112.0 ps
+   * - static IR drop, VDD
+     - 0.80% (14.3 mV)
+     - 0.79% (14.3 mV)
+   * - wire length
+     - not in this table's sources
+     - 4,279,304 um
+   * - cell area (sign-off)
+     - 522,641 um2
+     - 539,830 um2
+   * - cells in the final database (own count, fill, taps and diodes aside)
+     - 49,562
+     - 51,342, 1,100 of them spares
+   * - stage times, s: global placement, placement, tree, route, ECO, finish
+     - 1,616, 328, 293, 3,972, 3,101, 116 (release 1.1's build, on which release 1.2's ECO ran)
+     - 1,602, 307, 359, 4,561, 3,114, 122
+
+The hold buffers grew by 261. The plan expected fewer on the inputs, since the shorter tree carries less late
+derate at ff; the count here is of the whole block and was not split by where the buffers sit, so that expectation
+is neither confirmed nor refuted by this table. Hold slack at ff is +0.090 ns against +0.144 ns.
 
 Release 1.2
 -----------
+
+Release 1.2 is release 1.1's routed block with one change to the specification, made as an ECO on release 1.1's
+final database: the CONTROL register at 0x00C with bypass_disable in bit 0, and ID 0x54585002. In run eco 1
+(runs/eco_first.rst) the sign-off of release 1.2's configuration gave SIGNOFF PASS on the ECO'd layout and wrote
+its record. In run eco 2 (runs/eco_second.rst), one ``make signoff`` from a clean clone of commit 6130ceb built
+releases 1.1 and 1.2 again, to the same databases, and gave SIGNOFF PASS on both configurations, with every own
+check on both layouts passing; the release run of release 1.2's configuration gave SIGNOFF PASS with nothing open.
+It read the layout with the SHA-256 sum c9ea8397465c8e60f59be35f8f7908c6273cddd3ee00e9838d2dc0cd1d0a6726. The
+commands and files named in this section are those of commit 6130ceb; the head no longer has them.
 
 What changed
 ~~~~~~~~~~~~
@@ -171,9 +278,9 @@ figure of the record equal to route 11's, and every own check passed.
 Contents
 --------
 
-``make views`` (which runs ``make finish`` first) rebuilds release 1.1's views into ``build/txp/views/``, and
-``make eco1-views`` release 1.2's into ``build/eco1/txp/views/``. No view is committed, since the flow rebuilds each
-one from the committed files. Both releases have the same set of views:
+At the head, ``make views`` (which runs ``make finish`` first) rebuilds release 2.0's views into
+``build/txp/views/``. No view is committed, since the flow rebuilds each one from the committed files. Releases 1.1
+and 1.2 had the same set of views less the spare list, built at their own commits:
 
 .. list-table::
    :header-rows: 1
@@ -199,28 +306,31 @@ one from the committed files. Both releases have the same set of views:
    * - constraints, functional and scan shift
      - ``txp.sdc``, ``txp_shift.sdc``
      - flow/finish.tcl, port budgets resolved against this layout, standalone
+   * - spare cells (release 2.0)
+     - ``txp_spares.txt``
+     - flow/finish.tcl, each spare and tie cell's name, kit cell and centre
    * - IHP reference netlist and constraints
      - ``ihp/txp_ihp.v``, ``ihp/txp_ihp.sdc``
-     - flow/ihp/ (synthesis), flow/views_ihp.tcl (constraints written standalone); for release 1.2 from the
-       patched RTL
+     - flow/ihp/ (synthesis), flow/views_ihp.tcl (constraints written standalone)
 
 The views are then read back in a fresh session each (flow/views_abstract.tcl, flow/views_timing.tcl,
-flow/views_ihp.tcl), and the target fails on any that does not read back. For release 1.2, ``make eco1-views`` also
-compares its abstract with release 1.1's from the MACRO line to the obstructions (pins and outline) and fails if
-they differ. How to place, connect and time the block is in the Santol-TXP integration notes.
+flow/views_ihp.tcl), and the target fails on any that does not read back. Release 2.0's abstract, from its MACRO
+line to its obstructions (pins and outline), is byte for byte the one that run eco 2 built for release 1.2 (a
+comparison of the two files, made once after run route 15; make does not repeat it). How to place, connect and time
+the block is in the Santol-TXP integration notes.
 
 Rebuilding
 ----------
 
 .. code-block:: text
 
-    make views         # release 1.1: the layout from synthesis to GDS, then every view and its read-back
-    make eco1-views    # release 1.2: the patched copy, its synthesis, the ECO on release 1.1's database, the
-                       # frozen repair and finish stages, the views and their read-back, the abstract compared
-    make signoff       # both, then sign-off of both layouts and of both IHP netlists, and the own checks
-    make clock-latency # insertion delay and skew at ss, tt and ff on release 1.1's layout
+    make views          # release 2.0: the layout from synthesis to GDS, then every view and its read-back
+    make signoff        # the same, then sign-off of the layout and of the IHP netlist, and the own checks
+    make clock-latency  # insertion delay and skew at ss, tt and ff, held to 3.50 ns mean and 0.50 ns skew
+    make timing-figures # worst edge-triggered setup per mode and largest latch borrow per corner
 
-The stages up to placement run at 8 threads and the later ones, the ECO's among them, at a fixed 6.
+The stages up to placement run at 8 threads and the later ones, the ECO's among them, at a fixed 6. Release 1.1
+rebuilds with ``make views`` at commit c04becf and release 1.2 with ``make eco1-views`` at commit 6130ceb.
 
 Known limits
 ------------
@@ -230,9 +340,12 @@ Known limits
 - Density rules are not checked by the sign-off deck, and the block has no metal fill.
 - LVS compares the block with the SRAMs as black boxes.
 - The IHP reference has no layout.
-- The ring_clk insertion delay is 4.57 ns at ss (mean) in release 1.1, which the chip tree must match (integration
-  notes, Clocks). In release 1.2 it is 4.59 ns.
-- Release 1.2 leaves six antenna diodes of removed nets in place with no connection (runs/eco_first.rst).
+- The ring_clk insertion delay at ss (mean) is 3.31 ns in release 2.0, against 4.57 ns in release 1.1 and 4.59 ns in
+  release 1.2; the chip tree must match the release that it places (integration notes, Clocks).
+- Release 1.2 leaves six antenna diodes of removed nets in place with no connection (runs/eco_first.rst); release
+  2.0 has none.
+- No metal-only ECO has been made with release 2.0's spare cells yet.
 - A CONTROL write cut by an APB reset is tested by the patched bench's ``reset_apb`` run from commit 99639f9 on
   (Santol-TXP verification, Release 1.2 bench), on the patched RTL and on this release's netlist (gatesim). The
-  full sign-off runs named above ran the bench before that commit.
+  full sign-off runs of release 1.2 named above ran the bench before that commit; run route 15's sign-off ran it on
+  release 2.0's RTL and netlist.
