@@ -243,7 +243,7 @@ signed off by run route 15.
      - medium
      - The plan gives the ff figures (derate 0.084 to 0.061 ns) and the latency change that the chip must take.
      - sign-off hold at ff in func and shift (+0.090 ns in run route 15); hold buffers counted in the release note
-       (3,142 against release 1.2's 2,881, not split by where they sit)
+       (3,142 against release 1.2's 2,881; on input port nets 318 against 325)
    * - G8
      - The route stage's rebalance might not converge with a coarse cell ladder and stale routes of moved cells.
      - medium

@@ -108,8 +108,11 @@ final database.
      - 1,602, 307, 359, 4,561, 3,114, 122
 
 The hold buffers grew by 261. The plan expected fewer on the inputs, since the shorter tree carries less late
-derate at ff; the count here is of the whole block and was not split by where the buffers sit, so that expectation
-is neither confirmed nor refuted by this table. Hold slack at ff is +0.090 ns against +0.144 ns.
+derate at ff: counted on each final database by tracing every hold buffer back through other hold buffers to its
+driver (a query made once after run route 15, outside make), 318 of release 2.0's buffers lie on input port nets,
+one on each of 318 ports, against 325 on 325 ports in release 1.2 (run eco 2's database). The other 2,824 (release
+1.2: 2,556) lie on paths inside the block; why those grew was not analysed. Hold slack at ff is +0.090 ns
+against +0.144 ns.
 
 Release 1.2
 -----------
