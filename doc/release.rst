@@ -5,8 +5,11 @@ Release 2.0 is a full-layer revision of the block, built from the source: releas
 back into the RTL, a ring_clk tree drawn from the floorplan for a shorter insertion delay, and spare-cell islands for
 later metal-only ECOs. Its ports, pins, outline, register map and ID (0x54585002) are release 1.2's. In run route 15
 (runs/route_fifteenth.rst), one ``make signoff`` in a clean clone built it and gave SIGNOFF PASS with
-signoff/txp.toml, with every own check passing. Releases 1.0 to 1.2 stay signed off by their
-own runs and rebuild at their own commits (README, releases table).
+signoff/txp.toml, with every own check passing, and the release run of the sign-off (``signoff run
+signoff/txp.toml --release``) on that layout gave SIGNOFF PASS with nothing open. It read the layout
+``build/txp/final.gds`` with the SHA-256 sum 38bfe100914237196590612e6a20dd995421564f6ddaf577a14d670056be9b3a.
+Releases 1.0 to 1.2 stay signed off by their own runs and rebuild at their own commits (README, releases
+table).
 
 Release 2.0
 -----------

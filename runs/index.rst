@@ -413,7 +413,7 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
    * - route 15
      - dd4490a up to routing, ada795a from the ECO on (one make run, flow/eco.tcl the only change)
      - ``make signoff`` in a clean clone: SIGNOFF PASS (30 checks, clock power 19.988 mW), every own check passing
-       (ring_clk skew 0.444 ns and mean 3.312 ns at ss); then the release run
+       (ring_clk skew 0.444 ns and mean 3.312 ns at ss); the release run: SIGNOFF PASS, nothing open
      - met (read latches at 0.000; edge-triggered +0.707)
      - 0
      - +0.090

@@ -120,8 +120,10 @@ cluster cells (48,243 um2), 3,142 hold buffers (31,450 um2), 1,100 spares, 51,34
 Release run
 -----------
 
-``signoff run signoff/txp.toml --release --out build/signoff/txp.release`` on the same layout had not ended when
-this record was written.
+``signoff run signoff/txp.toml --release --out build/signoff/txp.release`` on the same layout, started once the
+views existed: SIGNOFF PASS with nothing open, 30 checks passing (LVS in 1,283 s, DRC in 2,253 s), the record among
+them. It read ``build/txp/final.gds`` with the SHA-256 sum
+38bfe100914237196590612e6a20dd995421564f6ddaf577a14d670056be9b3a.
 
 What this record does not show
 ------------------------------

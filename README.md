@@ -26,8 +26,9 @@ stages up to routing ran from commit dd4490a and whose ECO stage and everything 
 stage has the same inputs at both commits). It gave `SIGNOFF PASS` on txp (30 checks, the clock power goal
 19.988 mW against at most 20.5 and the record among them), the IHP netlist runs passed, and every own check
 passed, the ring_clk insertion delay at ss among them: mean 3.312 ns (at most 3.50), skew 0.444 ns (at most
-0.50). The release run on the same layout (`signoff run signoff/txp.toml --release`) had not ended when this
-was written. runs/signoff.csv holds run route 14's record, which route 15's figures meet within 2%.
+0.50). The release run on the same layout (`signoff run signoff/txp.toml --release`) gave `SIGNOFF PASS` with
+nothing open (30 checks); it read the GDS with the SHA-256 sum
+38bfe100914237196590612e6a20dd995421564f6ddaf577a14d670056be9b3a. runs/signoff.csv holds run route 14's record, which route 15's figures meet within 2%.
 The testbench is release 1.2's, held by the lock. Figures in this file are from run route 15 unless a run is named.
 
 | release | commit | rebuilds its database and views | signed off by |
@@ -35,7 +36,7 @@ The testbench is release 1.2's, held by the lock. Figures in this file are from 
 | 1.0 | 98607eb | `make views` | run route 9 (`make signoff`, SIGNOFF PASS) |
 | 1.1 | c04becf | `make views` | run route 11 (`make signoff` and the release run, SIGNOFF PASS) |
 | 1.2 | 6130ceb | `make eco1-views` (the ECO on release 1.1's database) | run eco 2 (`make signoff` and the release run, SIGNOFF PASS) |
-| 2.0 | ada795a | `make views` | run route 15 (`make signoff`, SIGNOFF PASS; the release run is under way) |
+| 2.0 | ada795a | `make views` | run route 15 (`make signoff` and the release run, SIGNOFF PASS) |
 
 Release 1.2 is release 1.1's routed block with the CONTROL register, made as an ECO on release 1.1's final database
 (doc/release.rst); run eco 2 signed it off. At the head, release 1.2's ECO scripts, patches and configurations are
