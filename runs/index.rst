@@ -421,6 +421,17 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (KLayout deck)
      - 47.3% (layout targets check)
      - route_fifteenth.rst
+   * - hold classes
+     - (report on run route 15's and run eco 2's final databases)
+     - flow/hold_classes.tcl: release 2.0's 3,142 hold buffers by path class against release 1.2's 2,881; the
+       growth is 232 scan shift links and 35 drop port paths that the route stage's tap rebalance made short
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - hold_buffers.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven
