@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/ihp/ihp.mk
 include signoff/checks/checks.mk
+include flow/eco2.mk
 
 # CONTINUOUS INTEGRATION
 # Each step fails the target on its own, so the order below is the order of the report.

@@ -217,6 +217,60 @@ freeze of release 2.0. The outline stays the one frozen at the first RTL freeze.
 release 1.2's: the ID names the register interface, which does not change. The synthesized netlist of release 2.0
 equals that of release 1.2's patched RTL byte for byte (run eco 2's build/eco1/txp/synth.v).
 
+Release 2.1: add_disable
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds ``add_disable`` in CONTROL bit 1 and reads ID 0x54585003. It is a metal-only ECO on release 2.0's
+final database with spare cells alone, so the RTL and the bench stay as frozen for release 2.0 and the change is a
+pair of patches (eco/eco2_rtl.patch, eco/eco2_bench.patch) that make applies to copies. In the RTL, the bit is a
+second flip-flop in the CONTROL process, loaded with bit 0, and the egress clears both the add terms of the arbiter
+(``add_allowed``) and the eligible term of ``add_active`` while it is 1. An add frame already on ring-out keeps its
+source to its end, and ``add_active`` then falls one edge later, so the bypass-open bit can set again under its
+usual rule. Nothing else in the pipeline moves.
+
+The gates are written by hand in eco/eco2_edits.txt as spare cells and pin moves, and flow/eco2.tcl applies the
+list by name to release 2.0's final.odb. Each insertion point was chosen from the setup slack through that pin at
+ss on release 2.0's sign-off extraction (run route 15, flow/eco2_slack.tcl), and each has more than the 1.2 ns
+that a spare and2_1, or2_1 or mux2_1 on about 25 fF needs there with derate. The thin endpoints of release 2.0
+(``u_add.add_ready[0]_reg/D`` at +0.707 ns) and of release 1.2 (``u_regs.rsp_rdata[1]_reg/D``) are not on these
+paths. ``u_egress.add_active_reg/D`` has 0.949 ns, but the gate on its eligible term sits on a side input with 4.337
+ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - pin moved (cell)
+     - slack through the pin at ss
+     - spare cell
+   * - no add start while the bit is 1
+     - ``_39311_/C`` (nor3_4 that forms add_allowed from the inverted add_active)
+     - 6.070 ns
+     - or2, island 16
+   * - add_active's eligible term
+     - ``_39459_/A`` (nor2 on the OR of the three eligible bits)
+     - 4.337 ns
+     - mux2 with A1 tied low, island 16
+   * - CONTROL bit 1 read
+     - ``_56495_/B1`` (a21oi_4 of read_data[1])
+     - 5.423 ns
+     - and2 and or2, island 34
+   * - ID bit 0 read
+     - ``_57086_/C1`` (a2111oi_4 of read_data[0])
+     - 6.025 ns
+     - or2, island 25
+   * - load of the bit
+     - S of the mux from ``_26777_``, the complement of bypass_disable's write enable
+     - 6.860 ns (bypass_disable's D)
+     - mux2, island 34
+
+The flip-flop is the sdfrtp_1 of island 34, 40 um from bypass_disable's. It takes that flop's reset net and clock
+leaf (``clock_cluster_121_clk``), so that no hold buffer is needed, and enters chain 6 between bypass_disable and
+grp_wr_en, which share that leaf. Chain 6 grows to 996 flops against 995. From the registers to the arbiter the bit
+crosses about 1.5 mm around the south side of the middle macro, so it is driven by the buffers of islands 34, 12 and
+14, about 600, 460 and 520 um apart. Ten spares are used in all: one flop, two mux2, one and2, three or2 and three
+buffers.
+
 Clocking and reset
 ------------------
 
