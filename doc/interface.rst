@@ -267,11 +267,12 @@ Transit queues and admission
 ----------------------------
 
 A frame for ring-out goes through the cut-through bypass or through a queue. Classes A0 and A1 use the primary queue
-(256 words), classes B and C the secondary queue (512 words). The bypass is taken only when both queues and the
-words in flight to and from them are empty, no add frame is eligible or in progress, and bypass_disable in CONTROL
-is 0. A frame for a queue is
-admitted only if the queue's free space covers a 101-word frame and the words in flight. Otherwise it is discarded
-and counted by full_primary or full_secondary. A copy frame that is not admitted is still delivered on drop.
+(256 words), classes B and C the secondary queue (512 words). The bypass is taken only when both queues and the words
+in flight to and from them are empty, no add frame is eligible or in progress, and bypass_disable in CONTROL is 0. An
+add frame that waits while add_disable is 1 is not eligible, so it leaves the bypass open, even while ``add_valid`` is
+high. A frame for a queue is admitted only if the queue's free space covers a 101-word frame and the words in flight.
+Otherwise it is discarded and counted by full_primary or full_secondary. A copy frame that is not admitted is still
+delivered on drop.
 
 Ring-out
 --------
@@ -306,11 +307,11 @@ room, is forwarded from the write stage. This holds also while reads of the word
 frame is eligible in its cycle 4 if it is then the head frame, as early as through the bypass, and otherwise as soon
 as it becomes the head frame. Otherwise its first word is read from the SRAM after the words ahead of it, and the
 staging buffer (five words) keeps the head frame's next words ready. An add group is eligible when two words of its
-head frame, or its end word, are staged and the grant of that frame's class is high. The grant is registered at the
-port, so the decision uses its value from the previous cycle. A group becomes eligible at the latest 4 cycles after
-the word that completes this condition is taken. The thresholds come from THRESH_LOW, THRESH_HIGH and
-THRESH_FULL and are clamped before use: full = min(THRESH_FULL, 304), high = min(THRESH_HIGH, full), low =
-min(THRESH_LOW, high). The bound of 304 words keeps an add that wins just below full from pushing the secondary
+head frame, or its end word, are staged, the grant of that frame's class is high and add_disable in CONTROL is 0.
+The grant is registered at the port, so the decision uses its value from the previous cycle. A group becomes eligible
+at the latest 4 cycles after the word that completes this condition is taken. The thresholds come from THRESH_LOW,
+THRESH_HIGH and THRESH_FULL and are clamped before use: full = min(THRESH_FULL, 304), high = min(THRESH_HIGH, full),
+low = min(THRESH_LOW, high). The bound of 304 words keeps an add that wins just below full from pushing the secondary
 queue past its admission limit (512 - 2 x 101 - 6 words of pipeline).
 
 The primary queue wins every boundary, so it grows only while one other frame of at most 101 words leaves, and its
@@ -326,6 +327,13 @@ while ring-out is idle, and meets no eligible add at that frame boundary, leaves
 (``rout_start`` after edge 6), since the queue forwards it from its write stage. Otherwise the band order decides at
 the boundary, and its first word waits for the frames ahead of it, as any queued frame does. A class B or C frame can
 then wait for a whole add frame.
+
+With add_disable at 1 (from release 2.1), no add frame starts on ring-out, whatever its class and grant, and each
+boundary goes to the first eligible transit source of the band order. An add frame already on ring-out ends normally,
+by its end word, an underrun or its 101st word. The add port keeps taking words as described under Add port, so a
+group's ready bit stays high while its buffer has room and then falls, and the client waits with its frame staged.
+With no add eligible, the bypass takes transit frames under the rule of the previous section. With both bits at 1,
+every transit frame goes through its queue and no add frame leaves.
 
 Frames keep their order within each of these streams: primary queue, secondary queue, add class A, add classes B and
 C. A bypass frame never passes an earlier transit frame. The order between streams is the arbiter's, so a primary
@@ -387,8 +395,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x54585002
-     - block identifier (release 1.1 reads 0x54585001)
+     - 0x54585003
+     - block identifier (releases 1.2 and 2.0 read 0x54585002, release 1.1 reads 0x54585001)
    * - 0x004
      - STATION_LO
      - RW
@@ -403,7 +411,7 @@ Registers
      - CONTROL
      - RW
      - 0
-     - bit 0 bypass_disable
+     - bit 0 bypass_disable, bit 1 add_disable (from release 2.1)
    * - 0x010
      - THRESH_LOW
      - RW
@@ -451,23 +459,39 @@ read of a low half returns the applied value. GROUP entries exist for i below GR
 stored as written and clamped where they are used.
 
 While bypass_disable is 1, no frame is sent through the cut-through bypass. A write to CONTROL is applied in the ring
-domain at one ``ring_clk`` edge inside the access. A frame takes one path from its first word to its last, so a frame
-already committed to the bypass completes through it, and a queued frame stays in its queue. For a write that changes
-the bit:
+domain at one ``ring_clk`` edge inside the access, every bit at the same edge. A frame takes one path from its first
+word to its last, so a frame already committed to the bypass completes through it, and a queued frame stays in its
+queue. For a write that changes bypass_disable:
 
 - a frame whose ``rin_start`` is sampled before the ``apb_clk`` edge that starts the access (``apb_psel`` high,
   ``apb_penable`` low) is routed by the old value;
 - a frame whose ``rin_start`` is sampled after the ``apb_clk`` edge that ends the access is routed by the new value;
 - a frame whose ``rin_start`` is sampled during the access may take either path.
 
-The bit at 1 closes a bypass that is open, also on an idle ring. After the bit returns to 0, the bypass opens again
+bypass_disable at 1 closes a bypass that is open, also on an idle ring. After it returns to 0, the bypass opens again
 under the rule above, once the queues and the words in flight to and from them are empty. bypass_frames counts every
 frame that takes the bypass, so it stays still from the end of a write of 1 until the bit is cleared. The cut-through
 bound of 8 cycles applies with the bit at 0, its reset value.
 
-A ring reset clears the bit. An APB reset alone leaves it as it is, like every other register. A write to CONTROL
-that an APB reset cuts before ``apb_pready`` takes effect entirely or not at all, and a read of CONTROL after the
-reset tells which. Until that read, a frame may take either path.
+While add_disable (bit 1, from release 2.1) is 1, no add frame starts on ring-out, as described under Ring-out. An
+add frame that has started ends normally. For a write that changes add_disable, the value that decides a frame
+boundary is the one at the ``ring_clk`` edge after which the frame's first word appears on ring-out:
+
+- the old value for an edge before the ``apb_clk`` edge that starts the access;
+- the new value for an edge after the ``apb_clk`` edge that ends the access;
+- either value for an edge during the access, so an add frame may start there or wait.
+
+After a write of 0, an add group that meets the rest of its condition is eligible at the latest 4 cycles after the
+``apb_clk`` edge that ends the access. The bypass sees the change through the add's eligibility. A frame whose
+``rin_start`` is sampled before the access is routed with the add as eligible as the old value made it, one sampled
+after the end of a write of 1 finds no add eligible, and one sampled during the access may take either path.
+add_frames counts add frames as they start, so it stays still from the end of a write of 1, or from the end of the
+add frame then on ring-out if that is later, until the bit is cleared.
+
+A ring reset clears CONTROL. An APB reset alone leaves it as it is, like every other register. A write to CONTROL
+that an APB reset cuts before ``apb_pready`` takes effect entirely, every bit, or not at all, and a read of CONTROL
+after the reset tells which. Until that read, a frame may take either path and an add frame may start or
+wait.
 
 .. list-table::
    :header-rows: 1
@@ -559,13 +583,47 @@ Requests that meet
        path, as given under Registers
    * - an add becomes eligible at the boundary where a queued transit frame could start, bypass_disable at 1
      - the band order decides, and a secondary frame waits for the whole add
-   * - CONTROL set to 1 while a bypass frame is on ring-out
+   * - bypass_disable set to 1 while a bypass frame is on ring-out
      - that frame ends through the bypass, and later transit frames queue behind it
    * - a write to the staging register followed by a write to another register's high half
      - the high half applies the staging register as it stands, whichever low half wrote it
    * - a queued frame closed early while its first word is leaving
      - the egress decides in the cycle it takes the first word; before that the frame is removed, after it the frame
        ends on the filler word
+
+add_disable against other requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases exist from release 2.1. Before, during and after a write refer to its access, as under Registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - add_disable set to 1 while an add frame is on ring-out
+     - The frame ends normally, and add_frames has counted it. Its group's ready bit stays high until its
+       ``add_end`` is taken. No other add frame starts until the bit is cleared.
+   * - add_disable set to 1 while an add group is eligible at a frame boundary
+     - At a boundary before the write the band order decides as usual. At a boundary during the write the add may
+       start or wait, and after it the add waits. Where the add waits, the next eligible transit source wins, or
+       ring-out idles.
+   * - add_disable set to 1 while a frame is in the ingress pipeline deciding the bypass
+     - The frame keeps the path it was given. A frame that started before the write saw the add as before, so with
+       the add eligible it goes to its queue and leaves from there. A frame that starts during the write takes either
+       path, and one that starts after it finds no add eligible.
+   * - add_disable cleared while transit frames wait in the secondary queue at or above its high threshold
+     - The waiting adds become eligible again and the band order decides each boundary. In band 2 a class A add goes
+       ahead of the secondary queue, and a class B or C add waits until the occupancy falls below high.
+   * - add_disable and bypass_disable changed by consecutive writes
+     - The writes are applied in the order of the accesses, each at one edge of its own, and each bit follows its
+       own rules from its own write. A write that changes both bits applies them at the same edge.
+   * - a write to CONTROL cut by an APB reset in any of its cycles
+     - Both bits take effect or neither. The first read of CONTROL after the reset tells which, and the value read
+       decides from that read on. Until then a frame may take either path and an add frame may start or wait.
+   * - a ring reset or an APB reset alone with add_disable at 1
+     - A ring reset clears the bit, so adds offered after the release leave as usual. An APB reset alone keeps it,
+       and no add frame starts through the reset.
 
 Scan
 ----

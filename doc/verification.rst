@@ -420,6 +420,45 @@ release 1.2 patch applied, now the files in ``tb/`` themselves. ``signoff lock``
 so the bench does not change in this release, and ``designs/txp.json`` lists release 1.2's runs. Misses would stand
 in tb/pending, which is empty.
 
+Release 2.1 bench
+-----------------
+
+Release 2.1 adds add_disable in CONTROL bit 1 and ID 0x54585003 as a metal-only ECO, so the bench stays as frozen
+for release 2.0 and its change is eco/eco2_bench.patch, which make applies with the RTL patch to copies under
+build/eco2/src (``make eco2-bench``, in CI). The model keeps CONTROL as two bits, each write with its access window.
+add_disable masks add eligibility, a frame's path follows the bits as they stood at its ``rin_start``, and an add
+that starts after a write of 1 has ended fails. The new cases are folded into three runs of ``designs/txp_eco2.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - add_off
+     - adds offered and granted with the bit at 1: add_frames still, transit frames through the bypass even with
+       ``add_valid`` high, each group's buffer filling and its ready bit falling as with the grant low; both bits
+       at 1: neither bypass_frames nor add_frames moves; the held adds leave once the bit is cleared
+   * - add_control
+     - a write of 1 during a 101-word add (the add ends whole and is counted once); the write's start swept over
+       30 edges around an add waiting for a boundary, with and without a class B or C frame deciding its path
+       (before the access the add starts, after it the add waits); a write of 0 with the secondary queue in band
+       2; consecutive writes of the two bits; random writes under load
+   * - control_cut
+     - a write that swaps the two bits, cut by an APB reset in each of 14 cycles: CONTROL then reads the old or the
+       new value, never a mix, and the bypass and the adds follow what it reads
+   * - reset_ring, reset_apb, reset_both, registers
+     - each reset alone in mid-traffic with bit 1 at 1, both together, an access to CONTROL in the first cycle after
+       each reset, and ID 0x54585003
+   * - workload
+     - the throughput run with the bit at 0
+
+On the patched copy the bench passed 12 of 12 runs (ring-out 1.0 word a cycle, cut-through 6 cycles), coverage was
+790 of 792 lines and 250 of 252 branches with every new line covered, and the mutants were 30 of 30 and 17 of 20 in
+control logic, the three survivors being release 2.0's (Known weaknesses). No mutant of sign-off's draw lands on the
+new lines, so 43 Yosys mutants of those lines were also run outside sign-off: 40 were caught, two change a constant
+zero bit of the CONTROL read mux, and one survives (below). The IHP netlist of the patched RTL passed the same 12
+runs. The gate-level run on the ECO's netlist is sign-off's and is not in this figure.
+
 Checks on the layout
 --------------------
 
@@ -520,3 +559,8 @@ Known weaknesses
 - The reset sweeps of reset_ring, reset_apb and reset_both assert and release some resets exactly on an APB clock
   edge. The bench applies resets by nonblocking assignment, so the block sees such a change after that edge. A
   simulator that orders it the other way gives the other outcome, which the checks also accepted before the rework.
+- ``~byp_valid`` held at 1 in ``add_allowed`` survives the release 2.1 bench, as it survives release 2.0's on release
+  2.0's RTL. It lets an add start one cycle earlier after a bypass frame's last word, which the interface note
+  allows; that this is all it changes was reasoned, not proved.
+- That both bits of one CONTROL write apply at the same edge is checked only through the cut-write run, which sees
+  old or new values and never a mix.
