@@ -77,41 +77,41 @@ module txp_desc_queue (
   );
 
   // READ PIPELINE
+  // Each read carries the slot that it fills, counted from the head as it stands after the pops so far.
   logic [READ_STAGES-1:0] tag_valid;
   logic [READ_STAGES-1:0] tag_queue;
-  logic [2:0]             in_flight [2];
+  logic [1:0]             tag_slot [READ_STAGES];
   logic [1:0]             land;
-
-  always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      in_flight[q] = 3'd0;
-      for (int i = 0; i < READ_STAGES; i++) begin
-        in_flight[q] = in_flight[q] + 3'(tag_valid[i] & (tag_queue[i] == 1'(q)));
-      end
-      land[q] = tag_valid[READ_STAGES-1] & (tag_queue[READ_STAGES-1] == 1'(q));
-    end
-  end
+  logic [1:0]             land_slot [2];
 
   // SLOTS
-  logic [1:0] slot_count [2];
-  logic [6:0] slot_last [2][SLOTS];
-  logic [3:0] slot_empty [2][SLOTS];
-  logic [1:0] slot_write;
-  logic [6:0] write_last [2];
-  logic [3:0] write_empty [2];
-  logic [2:0] held [2];
+  logic [1:0]       taken [2];        // slots filled or waiting for a read
+  logic [SLOTS-1:0] filled [2];
+  logic [1:0]       tail [2];         // slot of the next descriptor, after this cycle's pop
+  logic [1:0]       room;
+  logic [6:0]       slot_last [2][SLOTS];
+  logic [3:0]       slot_empty [2][SLOTS];
+  logic [6:0]       forward_last [2];
+  logic [6:0]       read_last;
+  logic [3:0]       read_empty;
+
+  // A descriptor goes straight to its slot whenever the SRAM holds none of the queue's unread descriptors, also
+  // with reads in flight. It then sits behind the slots that those reads fill, so the frames keep their order and
+  // a frame forwarded from the write stage never reaches its last word without its descriptor.
+  assign forward_last[0] = primary_last;
+  assign forward_last[1] = secondary_last;
+  assign read_last = read_word[15:9] - 7'd1;
+  assign read_empty = read_word[19:16];
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      held[q] = 3'(slot_count[q]) + in_flight[q];
-      // A slot is free for a new descriptor when the held ones and the reads in flight leave one, counting the
-      // descriptor that the queue releases in this cycle.
-      forward[q] = push[q] & (stored[q] == 9'd0) & (in_flight[q] == 3'd0) & ((held[q] != 3'(SLOTS)) | pop[q]);
+      tail[q] = taken[q] - 2'(pop[q]);
+      room[q] = (taken[q] != 2'(SLOTS)) | pop[q];
+      forward[q] = push[q] & (stored[q] == 9'd0) & room[q];
       to_memory[q] = push[q] & ~forward[q];
-      request[q] = (stored[q] != 9'd0) & ((held[q] != 3'(SLOTS)) | pop[q]);
-      slot_write[q] = forward[q] | land[q];
-      write_last[q] = forward[q] ? (q == 1 ? secondary_last : primary_last) : read_word[15:9] - 7'd1;
-      write_empty[q] = forward[q] ? qw_empty : read_word[19:16];
+      request[q] = (stored[q] != 9'd0) & room[q];
+      land[q] = tag_valid[READ_STAGES-1] & (tag_queue[READ_STAGES-1] == 1'(q));
+      land_slot[q] = tag_slot[READ_STAGES-1] - 2'(pop[q]);
     end
   end
 
@@ -129,6 +129,9 @@ module txp_desc_queue (
       read_addr <= 9'd0;
       tag_valid <= '0;
       tag_queue <= '0;
+      for (int i = 0; i < READ_STAGES; i++) begin
+        tag_slot[i] <= 2'd0;
+      end
     end else begin
       for (int q = 0; q < 2; q++) begin
         if (to_memory[q]) begin
@@ -147,17 +150,22 @@ module txp_desc_queue (
       end
       tag_valid <= {tag_valid[READ_STAGES-2:0], grant != 2'b00};
       tag_queue <= {tag_queue[READ_STAGES-2:0], grant[1]};
+      tag_slot[0] <= grant[1] ? tail[1] : tail[0];
+      for (int i = 1; i < READ_STAGES; i++) begin
+        tag_slot[i] <= tag_slot[i-1] - 2'(pop[tag_queue[i-1]]);
+      end
     end
   end
 
   // The first tag stage is the read request register that the SRAM samples.
   assign read_request = tag_valid[0];
 
-  // Each queue's slots shift toward the head, and a new descriptor goes behind the last one held.
+  // Each queue's slots shift toward the head. A read and a forwarded descriptor can fill two slots in one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 2; q++) begin
-        slot_count[q] <= 2'd0;
+        taken[q] <= 2'd0;
+        filled[q] <= '0;
         for (int s = 0; s < SLOTS; s++) begin
           slot_last[q][s] <= 7'd0;
           slot_empty[q][s] <= 4'd0;
@@ -166,23 +174,33 @@ module txp_desc_queue (
     end else begin
       for (int q = 0; q < 2; q++) begin
         for (int s = 0; s < SLOTS; s++) begin
-          if (slot_write[q] & (2'(s) == slot_count[q] - 2'(pop[q]))) begin
-            slot_last[q][s] <= write_last[q];
-            slot_empty[q][s] <= write_empty[q];
-          end else if (pop[q] & (s < SLOTS - 1)) begin
-            slot_last[q][s] <= slot_last[q][(s + 1) % SLOTS];
-            slot_empty[q][s] <= slot_empty[q][(s + 1) % SLOTS];
+          if (land[q] & (land_slot[q] == 2'(s))) begin
+            slot_last[q][s] <= read_last;
+            slot_empty[q][s] <= read_empty;
+            filled[q][s] <= 1'b1;
+          end else if (forward[q] & (tail[q] == 2'(s))) begin
+            slot_last[q][s] <= forward_last[q];
+            slot_empty[q][s] <= qw_empty;
+            filled[q][s] <= 1'b1;
+          end else if (pop[q]) begin
+            if (s < SLOTS - 1) begin
+              slot_last[q][s] <= slot_last[q][(s + 1) % SLOTS];
+              slot_empty[q][s] <= slot_empty[q][(s + 1) % SLOTS];
+              filled[q][s] <= filled[q][(s + 1) % SLOTS];
+            end else begin
+              filled[q][s] <= 1'b0;
+            end
           end
         end
-        slot_count[q] <= slot_count[q] + 2'(slot_write[q]) - 2'(pop[q]);
+        taken[q] <= taken[q] + 2'(forward[q]) + 2'(grant[q]) - 2'(pop[q]);
       end
     end
   end
 
-  assign primary_valid = slot_count[0] != 2'd0;
+  assign primary_valid = filled[0][0];
   assign primary_head_last = slot_last[0][0];
   assign primary_head_empty = slot_empty[0][0];
-  assign secondary_valid = slot_count[1] != 2'd0;
+  assign secondary_valid = filled[1][0];
   assign secondary_head_last = slot_last[1][0];
   assign secondary_head_empty = slot_empty[1][0];
 
