@@ -199,7 +199,8 @@ A frame is closed early in three cases:
 
 At a close, the frame's last received word is replaced by the filler end word: data all zero, ``empty`` 0, ``end``
 set. That is the 101st word, the word before the new ``rin_start``, or the word before the idle cycle. A
-``rin_start`` that closes a frame begins the next frame normally. After a close by the 101st word or by an idle
+``rin_start`` that closes a frame begins the next frame normally. A ``rin_start`` in the 101st position closes the
+frame as any ``rin_start`` does. After a close by the 101st word or by an idle
 cycle, words up to the next ``rin_start`` are ignored. A word with ``rin_valid`` high, no open frame and no
 ``rin_start`` is ignored.
 
@@ -207,8 +208,9 @@ A frame closed before its second word has arrived is discarded as a length error
 verdict that it got in cycle 3, and each destination ends it on the filler word as described under ring-out and drop.
 The closed counter counts it once if the verdict sent it to at least one destination (drop, bypass or a queue).
 
-The header is taken from words 0 and 1 as they stand, so a 2-word frame of 17 bytes takes hec byte 17 from the unused
-byte. Such a frame is legal, and is flagged on drop because it is shorter than 22 bytes.
+The header is taken from words 0 and 1 as received, also where a close replaces word 1 by the filler, so a 2-word frame of 17 bytes takes hec byte 17 from the unused
+byte. Such a frame is legal, and is flagged on drop because it is shorter than 22 bytes. A frame closed at its second
+word leaves ring-out with the filler as word 1, without a new hec.
 
 Verdicts
 --------
@@ -280,7 +282,7 @@ Ring-out
 Ring-out carries one word per cycle with no idle cycle inside a frame. Between frames it idles only while no source
 is eligible. At each frame boundary the first eligible source of this table wins, from the band of the secondary
 queue's occupancy. The occupancy counts words written to the queue, a frame still being written included, less words
-of that queue that have passed the egress mux. The arbiter may use a value up to four cycles old.
+of that queue that have passed the egress mux. The arbiter uses the occupancy as it stands after the previous edge.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +308,9 @@ at the next edge. A frame that arrives while the SRAM holds no unread word of it
 room, is forwarded from the write stage. This holds also while reads of the words ahead of it are in flight. Such a
 frame is eligible in its cycle 4 if it is then the head frame, as early as through the bypass, and otherwise as soon
 as it becomes the head frame. Otherwise its first word is read from the SRAM after the words ahead of it, and the
-staging buffer (five words) keeps the head frame's next words ready. An add group is eligible when two words of its
+staging buffer (five words) keeps the head frame's next words ready, so it is eligible as soon as it is the head
+frame. After a removal its first word can take up to five more cycles. A source that is eligible in cycle k and wins
+starts on ring-out after edge k + 2. An add group is eligible when two words of its
 head frame, or its end word, are staged, the grant of that frame's class is high and add_disable in CONTROL is 0.
 The grant is registered at the port, so the decision uses its value from the previous cycle. A group becomes eligible
 at the latest 4 cycles after the word that completes this condition is taken. The thresholds come from THRESH_LOW,
@@ -354,13 +358,15 @@ while the buffer has room or its head frame has won a slot.
 
 Once a group's head frame wins a slot, that group's ready bit stays high until its ``add_end`` word is taken and the
 other group's bit is low, so the client must present a word of that frame in every cycle until its end. When both
-bits are high, no frame is on ring-out, and the client may present a word of either group. It can therefore send a
+bits are high, no add frame that has won a slot is still being taken, and the client may present a word of either
+group. It can therefore send a
 class A frame while a staged class B or C frame waits for its grant, and resume that frame afterwards. If the buffer runs empty inside the
 granted frame (underrun), ring-out ends the frame at once with the filler word after the last word taken,
 add_underrun counts it, and the group's words up to its next ``add_start`` are taken at full rate and discarded. An add frame that reaches its 101st word without ``add_end`` ends
 on the filler word at that word, add_length counts it, and the group's words up to its next ``add_start`` are
 discarded. An ``add_start`` inside an open frame of the same group is taken as the filler end word of the open frame,
-and the group's words up to its next ``add_start`` are discarded. A word with no open frame and no ``add_start`` is
+and the group's words up to its next ``add_start`` are discarded. An ``add_start`` as the 101st word is taken by this
+rule, and add_length does not count it. A word with no open frame and no ``add_start`` is
 discarded. Discarded words are taken at full rate. A 1-word add frame, and every other add frame, leaves unchanged.
 
 Drop port
@@ -376,7 +382,7 @@ APB
 
 The slave follows APB3. An access starts with ``apb_psel`` high and ``apb_penable`` low, and ends in the first cycle
 with ``apb_penable`` and ``apb_pready`` high. ``apb_pready`` is low for several cycles while the access crosses to
-the ring domain and back, at most 16 ``apb_clk`` cycles with both clocks at their functional periods. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle with ``apb_pready`` high.
+the ring domain and back, at most 16 wait states with both clocks at their functional periods. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle with ``apb_pready`` high.
 
 An access ends with ``apb_pslverr`` high and no effect when it writes a read-only or unmapped address, reads an
 unmapped address, or finds the ring domain in reset. ``apb_prdata`` is 0 on such an access.
@@ -455,7 +461,7 @@ Registers
 
 Unused bits read as 0. A 48-bit value is written low half first: a write to STATION_LO or any GROUP_LO[i] goes to
 one shared staging register, and the following write to STATION_HI or GROUP_HI[i] applies both halves together. A
-read of a low half returns the applied value. GROUP entries exist for i below GROUP_ENTRIES. Threshold values are
+high-half write leaves the staging register as it is. A read of a low half returns the applied value. GROUP entries exist for i below GROUP_ENTRIES. Threshold values are
 stored as written and clamped where they are used.
 
 While bypass_disable is 1, no frame is sent through the cut-through bypass. A write to CONTROL is applied in the ring
@@ -544,7 +550,8 @@ effect at once. Release passes a two-stage synchronizer in its own domain.
 
 - While the ring domain is in reset, ``rout_valid`` and ``drop_valid`` are low, ``add_ready`` is 0 and ring-in
   words are ignored. A frame in progress on ring-out or drop is cut without an end word. A ring reset empties the
-  queues and returns every register and counter to its reset value.
+  queues and returns every register and counter to its reset value. It also clears the staging register, which an
+  APB reset alone keeps.
 - A frame whose ``rin_start`` is sampled at the first or second rising edge of ``ring_clk`` after ``ring_rst_n``
   rises is ignored. From the third edge on, frames are received, and ``add_ready`` may rise.
 - An APB access during a ring reset, or before the APB side has seen the ring domain out of reset (at most five

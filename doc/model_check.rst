@@ -163,8 +163,8 @@ high 3 and full 4 on a 9-word secondary. The model leaves out the descriptor
 ring and its prefetch (a word carries its end flag), the verdicts other than
 forward and the TTL, the drop port, add underrun and the add length limit
 (both in the message model), 1-word add frames, an add_start inside an open
-add frame, the threshold clamps, and an arbiter that uses an occupancy up to
-four cycles old (the model uses the current one).
+add frame, the threshold clamps, and the one cycle by which the arbiter's
+occupancy lags (the model uses the current one).
 
 Findings
 --------

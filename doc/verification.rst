@@ -62,14 +62,15 @@ Ring-out and drop are checked as follows:
   eligible. Eligibility and the secondary occupancy live inside the block, so the model uses bounds that hold
   whatever the internal state: a queue frame is eligible at the latest in its cycle 9 (in its cycle 4 when it enters
   an empty queue), an add group 4 cycles after the word that completes two staged words or the end word, the grant
-  uses state as after the edge two before the boundary, and the occupancy may be 4 cycles old. A source inside those bounds is counted as possibly eligible, and a
+  uses state as after the edge two before the boundary, and the occupancy is bounded over that cycle and the one
+  before it. A source inside those bounds is counted as possibly eligible, and a
   boundary whose band is uncertain accepts the order of either band.
 - Idle ring-out: an idle cycle between frames fails when a source is surely eligible and no committed bypass frame
   is on its way.
 - Add port: ``add_ready`` is 0 in reset and after the first two edges of a release. From a frame's first word on
   ring-out until its ``add_end`` is taken, its group's bit is high and the other group's bit low. An underrun must end on the filler word after every word
   taken before the buffer ran empty, and only in a frame that the client left short.
-- APB: ``apb_pready`` within 16 cycles; response and read data against the register model; ``apb_pslverr`` and
+- APB: at most 16 wait states; response and read data against the register model; ``apb_pslverr`` and
   no effect for read-only, unmapped and reset cases; outputs low during an APB reset.
 
 A failure prints ``ERROR`` with the edge number and the expected and seen values. A run ends after 30 errors, or
