@@ -40,7 +40,7 @@ Units
      - write stage, pointers, occupancy, admission, read pipeline, read capture, staging buffer with write
        forwarding (two instances)
    * - txp_desc_queue
-     - descriptor rings in the descriptor macro, two descriptors prefetched for each queue
+     - descriptor rings in the descriptor macro, three head slots for each queue
    * - txp_add_port
      - add input register, class A and class B/C staging buffers, ready bits
    * - txp_egress
@@ -116,7 +116,17 @@ descriptor is used only to find the end of a complete frame. While the SRAM hold
 its staging buffer is filled from the write stage, so a frame entering an empty queue reaches the egress mux as
 early as through the bypass. With every path to and from D registered, a descriptor read takes 5 cycles from
 request to use, while back-to-back 2-word frames need a descriptor every 2 cycles. Each queue therefore keeps three
-descriptors prefetched, which lets 2-word frames leave at full rate. Two were not enough in the unit simulations.
+head slots, which lets 2-word frames leave at full rate. Two were not enough in the unit simulations.
+
+The slots are taken in queue order, as the staging entries are. A read takes the next slot when it is granted and
+fills it when its data lands, and a descriptor goes straight to the next slot whenever D holds none of the queue's
+unread descriptors, also with reads in flight. This matters because a frame forwarded from the write stage can pass
+its last word through the egress mux one cycle after that word's write, so its descriptor cannot wait for a read.
+A descriptor goes to D only behind another one there or when all three slots are taken. With all three taken, its
+frame's last word leaves at least 6 cycles after the pop that frees a slot, since two frames of at least two words
+lie between them. Behind another descriptor in D, its read is granted at most two cycles after the one ahead, whose
+frame's last word must leave first. Either way the frames ahead cover the 5-cycle read and the one cycle that a
+read can wait while the other queue's read goes first.
 
 The staging buffer has five entries, one for each cycle of the read loop: the registered read request, the two
 cycles of the SRAM wrapper, and the crossing to the egress. A word enters it either from the write stage or from the

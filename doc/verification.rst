@@ -55,7 +55,8 @@ Ring-out and drop are checked as follows:
   is low, and both empty outputs are 0 on every word but an end word.
 - Ring-out: ``rout_valid`` stays high from ``rout_start`` to ``rout_end``, no word outside a frame, at most 101
   words, contents equal to the model's frame, frames in order within each stream, and a bypass frame never passes
-  an earlier transit frame.
+  an earlier transit frame. Once every word of a transit frame is known, its last word must carry ``rout_end``, and
+  a word after it that opens a waiting frame is reported as that frame's missing ``rout_start``.
 - Bypass: a frame that must take the bypass (both queues and the add port empty for several cycles) leaves exactly
   6 cycles after its ``rin_start``.
 - Arbiter: at each frame boundary the winner is checked against the band order, for every source that is surely
@@ -120,8 +121,13 @@ state the block starts in.
    * - short
      - review O4: back-to-back 2-word frames from each queue and from each add group; frames entering an empty queue
        behind an add, and frames arriving while the previous frame's reads are in flight, at 12 offsets each; model
-       check tests 8, 9 and 10
-     - ring-out words per cycle 1.0 while the queues drain; eligibility in cycle 4 from an empty queue
+       check tests 8, 9 and 10. Then the backlog phases: four 2-word frames of one class queued behind a 24-word
+       class A0 add, 6, 7 or 8 idle cycles, and a 2-word and a 10-word frame of the same class while the queue
+       drains, for every class and with the add from 5, 7 or 9 edges ahead of the first frame (36 cases); then 24
+       adds, each followed by bursts of 2- and 3-word frames that alternate between the queues, from a fixed seed
+     - ring-out words per cycle 1.0 while the queues drain; eligibility in cycle 4 from an empty queue; in the
+       backlog phases every frame whole and in order with ``rout_start`` and ``rout_end`` on its own first and last
+       word, and a failed case followed by a reset of both domains
    * - add
      - review L4 (client gaps after words 1 to 58), underruns and gaps that the buffer absorbs, add_length at the
        101st word, B1 (101-word add behind a 101-word primary frame, then streaming), R6 (class A past a staged B or C
@@ -305,8 +311,8 @@ were added and has not been measured again.
    * - simulation time of the twelve runs, sum of Verilator's wall times
      - 13.6 s (sky130 RTL, 8.0 s of CPU time), 2.9 s (IHP RTL)
      - sky, ihp
-   * - RTL line and branch coverage
-     - 99.7 % (783 of 785) and 99.2 % (247 of 249)
+   * - RTL line and branch coverage, with the backlog phases
+     - 99.7 % (797 of 799) and 99.2 % (249 of 251)
      - coverage
    * - mutants caught, all and control logic
      - 30 of 30, 17 of 20
@@ -315,8 +321,8 @@ were added and has not been measured again.
      - 12 of 12
      - gatesim
 
-The uncovered lines are the descriptor memory's turn between two simultaneous reads and the scan-mode branch of the
-reset synchronizer. The saturated windows of the workload run are printed as ``saturated_from_ns`` and
+The uncovered lines are the descriptor memory's turn between two simultaneous reads, which no traffic reaches
+(Known weaknesses), and the scan-mode branch of the reset synchronizer. The saturated windows of the workload run are printed as ``saturated_from_ns`` and
 ``saturated_to_ns`` for the power window.
 
 The control mutants that survived the earlier bench are listed below by their change, since their numbers move when
@@ -417,16 +423,36 @@ Release 2.0 bench
 -----------------
 
 Release 2.0 has release 1.2's change in its RTL, so its testbench is release 1.2's: the frozen bench with the
-release 1.2 patch applied, now the files in ``tb/`` themselves. ``signoff lock`` holds them equal to the locked copy,
-so the bench does not change in this release, and ``designs/txp.json`` lists release 1.2's runs. Misses would stand
-in tb/pending, which is empty.
+release 1.2 patch applied, now the files in ``tb/`` themselves. ``signoff lock`` holds the model equal to the
+locked copy, and ``designs/txp.json`` lists release 1.2's runs. The bench file has since gained the backlog phases
+(below). Misses would stand in tb/pending, which is empty.
+
+Backlog phases
+--------------
+
+The short run ends with the backlog phases (Runs). They drive queues that drain while short frames arrive, so that
+a frame forwarded from the write stage reaches its last word while descriptors of its queue are being read back
+from the descriptor SRAM. With the descriptor queue of commit 8ffdec4, before the head slots took a forwarded
+descriptor behind the reads in flight, the short run fails:
+
+.. code-block:: text
+
+    ERROR 149412500 ns: primary frame 1123 from edge 11952: rout_end missing on its last word (word 1) after edge 11953
+    ERROR 149425000 ns: primary frame 1124 starts after edge 11954 without rout_start, inside primary frame 1123
+    ERROR 149737500 ns: backlog, class 0, add from edge -9, 6 idle cycles before F1: F1 never ends on ring-out
+
+With the error limit raised, 12 of the 36 boundary cases failed there, for every class and so in both queues, and
+the burst phase failed on a 3-word primary frame. On the head RTL, ``signoff run signoff/txp.toml --only
+lock,design,bench,mutants,coverage`` passed all twelve runs (36 cases and 0 failed, bursts of 274 primary and 233
+secondary frames), with coverage of 797 of 799 lines and 249 of 251 branches and mutants of 30 of 30 and 17 of 20
+in control logic, the three survivors as before. The IHP RTL passed the same twelve runs.
 
 Release 2.1 bench
 -----------------
 
 Release 2.1 adds add_disable in CONTROL bit 1 and ID 0x54585003 as a metal-only ECO, so the bench stays as frozen
 for release 2.0 and its change is eco/eco2_bench.patch, which make applies with the RTL patch to copies under
-build/eco2/src (``make eco2-bench``, in CI). The model keeps CONTROL as two bits, each write with its access window.
+build/eco2/src (``make eco2-bench`` at commit 8ffdec4; at the head flow/eco2.mk is outside the build and CI). The model keeps CONTROL as two bits, each write with its access window.
 add_disable masks add eligibility, a frame's path follows the bits as they stood at its ``rin_start``, and an add
 that starts after a write of 1 has ended fails. The new cases are folded into three runs of ``designs/txp_eco2.json``:
 
@@ -565,5 +591,9 @@ Known weaknesses
 - ``~byp_valid`` held at 1 in ``add_allowed`` survives the release 2.1 bench, as it survives release 2.0's on release
   2.0's RTL. It lets an add start one cycle earlier after a bypass frame's last word, which the interface note
   allows; that this is all it changes was reasoned, not proved.
+- No run makes both queues ask for a descriptor read in the same cycle, so the turn between their reads is not
+  covered. A queue starts a request only in a cycle in which the last word of one of its frames leaves, and keeps
+  one only while the other queue's read goes first, and the egress takes one word a cycle. By that reasoning the
+  turn cannot be reached with any traffic.
 - That both bits of one CONTROL write apply at the same edge is checked only through the cut-write run, which sees
   old or new values and never a mix.
