@@ -9,10 +9,11 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/ihp/ihp.mk
 include signoff/checks/checks.mk
+include formal/formal.mk
 
 # CONTINUOUS INTEGRATION
 # Each step fails the target on its own, so the order below is the order of the report.
-ci: bench bench-ihp flow-ci early ihp-timing early-ihp
+ci: bench bench-ihp prove-desc-queue flow-ci early ihp-timing early-ihp
 
 bench:
 	signoff run signoff/txp.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/txp.bench

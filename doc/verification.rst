@@ -592,8 +592,14 @@ Known weaknesses
   2.0's RTL. It lets an add start one cycle earlier after a bypass frame's last word, which the interface note
   allows; that this is all it changes was reasoned, not proved.
 - No run makes both queues ask for a descriptor read in the same cycle, so the turn between their reads is not
-  covered. A queue starts a request only in a cycle in which the last word of one of its frames leaves, and keeps
-  one only while the other queue's read goes first, and the egress takes one word a cycle. By that reasoning the
-  turn cannot be reached with any traffic.
+  covered. ``make prove-desc-queue`` (formal/desc_queue.sby, in CI and in the own checks) proves by induction on
+  the descriptor queue alone that the two requests never meet: a queue with unread descriptors in the SRAM has all
+  three slots taken, so it starts a request only when one of its frames' last word leaves, and only one queue pops
+  a cycle. The proof also holds the slot count within three and lands each read in a free slot. It assumes that
+  only one queue pops a cycle, that a queue pops only with a valid head descriptor, and that a push comes with the
+  matching write-stream end word. The first rests on the egress select being one-hot, which was read in the RTL
+  and not proved. Its SRAM is a behavioural model with the wrappers' two-cycle read. On the descriptor queue of
+  commit 8ffdec4 the same proof fails at step 10 of its base case, where one queue asks for a read right after a
+  push that went to the SRAM while a read was in flight, and the other pops.
 - That both bits of one CONTROL write apply at the same edge is checked only through the cut-write run, which sees
   old or new values and never a mix.

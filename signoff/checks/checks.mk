@@ -28,7 +28,7 @@ export CHECKS_BUILD
 # Every own check on the final layout. Each runs even when another fails, and the target then fails.
 own-checks:
 	$(MAKE) -k check-xprop check-traces check-sram-latch check-scan-shift check-layout-targets ihp-timing clock-latency \
-		check-antenna-diodes
+		check-antenna-diodes prove-desc-queue
 
 # No control output unknown after reset, on the RTL and on a netlist
 check-xprop: $(XPROP_NETLIST)
