@@ -402,7 +402,7 @@ Registers
      - ID
      - RO
      - 0x54585003
-     - block identifier (releases 1.2 and 2.0 read 0x54585002, release 1.1 reads 0x54585001)
+     - block identifier (releases 1.2, 2.0 and 2.0.1 read 0x54585002, release 1.1 reads 0x54585001)
    * - 0x004
      - STATION_LO
      - RW

@@ -230,8 +230,11 @@ equals that of release 1.2's patched RTL byte for byte (run eco 2's build/eco1/t
 Release 2.1: add_disable
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 adds ``add_disable`` in CONTROL bit 1 and reads ID 0x54585003. It is a metal-only ECO on release 2.0's
-final database with spare cells alone, so the RTL and the bench stay as frozen for release 2.0 and the change is a
+Release 2.1 adds ``add_disable`` in CONTROL bit 1 and reads ID 0x54585003. It is deferred and not built at the head.
+It was laid out as a metal-only ECO on release 2.0's final database with spare cells alone, and its patches, edit
+list and scripts stay in the tree outside the build and CI. They run at commit 8ffdec4, on release 2.0's database
+(run route 15). The cell names, islands and slacks below are that database's and do not hold for the head's
+layout. The RTL and the bench stay as frozen for release 2.0 and the change is a
 pair of patches (eco/eco2_rtl.patch, eco/eco2_bench.patch) that make applies to copies. In the RTL, the bit is a
 second flip-flop in the CONTROL process, loaded with bit 0, and the egress clears both the add terms of the arbiter
 (``add_allowed``) and the eligible term of ``add_active`` while it is 1. An add frame already on ring-out keeps its
