@@ -2,22 +2,22 @@ Santol-TXP integration notes
 ============================
 
 The chip holds two Santol-TXP blocks, one for each ringlet. Each is a flat hard block on sky130 (sky130_fd_sc_hd)
-with nine SRAM macros inside, handed to chip integration as release 2.0. These notes give what the chip team needs
+with nine SRAM macros inside, handed to chip integration as release 2.0.1. These notes give what the chip team needs
 to place, connect, time and verify both instances from the views alone. What the block does at its ports and
 registers is specified in the Santol-TXP interface.
 
-Every figure measured on the layout comes from run route 15, the sign-off of release 2.0's layout (SIGNOFF PASS),
-and the own checks in the same ``make signoff`` run (runs/route_fifteenth.rst). Release 2.0's ports, pins, outline,
-abstract pins, constraints and register map are release 1.2's: its abstract from the MACRO line to the
-obstructions is byte for byte release 1.2's. What changed for the chip is the clock insertion delay (see Clocks),
-which is about 1.3 ns shorter at ss, and the spare cells for metal-only ECOs (see Spare cells), listed in one more
-view. Figures that rest on the SRAM macros' typical view or on the specification's count of 8 mW a macro are marked
-as estimates.
+Every figure measured on the layout comes from run route 16, the sign-off of release 2.0.1's layout, and the own
+checks in the same ``make signoff`` run (runs/route_sixteenth.rst). Release 2.0.1 is release 2.0 with a mend inside
+the descriptor queue and a new layout. Its ports, pin order, outline, constraints and register map are release
+2.0's, which are release 1.2's. Against release 1.2, the clock insertion delay is about 1.3 ns shorter at ss (see
+Clocks), and the spare cells for metal-only ECOs are listed in one more view (see Spare cells). Against release 2.0
+only the measured figures and the spare cells' places change. Figures that rest on the SRAM macros' typical view
+or on the specification's count of 8 mW a macro are marked as estimates.
 
 Views
 -----
 
-``make views`` writes release 2.0's views into ``build/txp/views/`` and then reads each one back in a fresh
+``make views`` writes release 2.0.1's views into ``build/txp/views/`` and then reads each one back in a fresh
 session of the
 tool that integration will use. A view passes only if the session reads it without a warning or an error and finds
 what the table says.
@@ -226,17 +226,17 @@ parasitics.
    * - part
      - power per block
    * - total
-     - 156.8 mW, an estimate
+     - 156.3 mW, an estimate
    * - SRAM macros
      - 106.5 mW, an estimate: 34.5 mW from the macros' own Liberty views on the workload (3.08 mW for each
        1 kB macro, 4.44 mW for each 2 kB one, almost all of it internal power at the clock pins), and 72 mW that
        sign-off adds, the specification's 8 mW for each of the nine macros
    * - clock tree
-     - 20.0 mW
+     - 19.6 mW
    * - leakage
      - 0.13 mW
 
-The total is the 84.8 mW that the Liberty views give for every cell and macro on the workload, plus the 72 mW.
+The total is the 84.3 mW that the Liberty views give for every cell and macro on the workload, plus the 72 mW.
 It is an estimate because it contains the SRAM figure. The chip budgets twice the total for its two blocks.
 
 Clocks
@@ -260,20 +260,20 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 3.113
-     - 3.312
+     - 3.083
+     - 3.320
      - 3.557
-     - 0.444
+     - 0.474
    * - tt, 25 C, 1.80 V
-     - 1.716
-     - 1.843
-     - 1.992
-     - 0.276
+     - 1.712
+     - 1.847
+     - 2.034
+     - 0.322
    * - ff, -40 C, 1.95 V
-     - 1.126
+     - 1.124
      - 1.217
-     - 1.320
-     - 0.194
+     - 1.346
+     - 0.222
 
 .. list-table:: ``apb_clk`` at the registers, ns
    :header-rows: 1
@@ -284,24 +284,24 @@ latest less the earliest arrival.
      - latest
      - skew
    * - ss, 100 C, 1.60 V
-     - 1.523
-     - 1.640
-     - 1.687
-     - 0.163
+     - 1.501
+     - 1.588
+     - 1.694
+     - 0.193
    * - tt, 25 C, 1.80 V
-     - 0.851
-     - 0.916
-     - 0.944
-     - 0.093
+     - 0.849
+     - 0.882
+     - 0.926
+     - 0.077
    * - ff, -40 C, 1.95 V
-     - 0.577
+     - 0.574
+     - 0.593
      - 0.618
-     - 0.641
-     - 0.064
+     - 0.044
 
 The same report lists the SRAM clock pins separately. They are internal to the block and the chip needs nothing
-from them. The ``ring_clk`` registers on port paths lie within 0.17 ns of the mean at ss, 0.13 ns at tt and
-0.09 ns at ff, and the ``apb_clk`` ones within 0.12, 0.07 and 0.04 ns (sign-off's clocks check). The block has
+from them. The ``ring_clk`` registers on port paths lie within 0.23 ns of the mean at ss, 0.18 ns at tt and
+0.13 ns at ff, and the ``apb_clk`` ones within 0.11, 0.05 and 0.03 ns (sign-off's clocks check). The block has
 already absorbed these offsets in its port timing.
 
 The port budgets below count from the mean arrival, not from the clock pin. The chip tree must therefore treat each
@@ -474,25 +474,24 @@ still more than 250 um from every island centre gets an island of its own. Every
      - sky130_fd_sc_hd__conb_1
      - 12
 
-On release 2.0's placement the spare stage gives the figures below. Of the 50 islands, 39 lie in the spine between
-the two macro rows, 4 in the north channel above the north row, 4 in the south channel below the south row and 3 in
-the drop field.
+On release 2.0.1's placement the spare stage gives the figures below. The islands follow the placement, so their
+names and places differ from release 2.0's.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 2.0, spare stage
+     - release 2.0.1, spare stage
    * - islands
-     - 50, 49 from the squares and 1 for reach
+     - 54, all from the squares
    * - spare cells
-     - 500 (100 flops and 400 gates), 1.14% of the 43,795 logic cells
+     - 540 (108 flops and 432 gates), 1.23% of the 43,854 logic cells
    * - tie cells
-     - 600
+     - 648
    * - register farthest from an island centre
-     - 239 um (Manhattan)
+     - 247 um (Manhattan)
    * - cell farthest from its island centre
-     - 18.9 um
+     - 20.7 um
 
 - Every spare input is tied low from a tie cell's LO output, except RESET_B of the flops, which is tied high from
   HI. A spare flop has CLK, SCE, SCD and D tied low, so it is on no clock tree and in no scan chain, and is not

@@ -1,15 +1,90 @@
 Santol-TXP releases
 ===================
 
-Release 2.0 is a full-layer revision of the block, built from the source: release 1.2's CONTROL register written
-back into the RTL, a ring_clk tree drawn from the floorplan for a shorter insertion delay, and spare-cell islands for
-later metal-only ECOs. Its ports, pins, outline, register map and ID (0x54585002) are release 1.2's. In run route 15
-(runs/route_fifteenth.rst), one ``make signoff`` in a clean clone built it and gave SIGNOFF PASS with
-signoff/txp.toml, with every own check passing, and the release run of the sign-off (``signoff run
-signoff/txp.toml --release``) on that layout gave SIGNOFF PASS with nothing open. It read the layout
-``build/txp/final.gds`` with the SHA-256 sum 38bfe100914237196590612e6a20dd995421564f6ddaf577a14d670056be9b3a.
-Releases 1.0 to 1.2 stay signed off by their own runs and rebuild at their own commits (README, releases
-table).
+Release 2.0.1 is release 2.0 rebuilt from the source with one RTL mend in the descriptor queue. Its ports, pins,
+outline, register map and ID (0x54585002) are release 2.0's. Run route 16 (runs/route_sixteenth.rst) laid it out
+in a clean clone, and its second ``make signoff`` there gave SIGNOFF PASS with signoff/txp.toml, with every own
+check passing. The release run of the sign-off (``signoff run signoff/txp.toml --release``) on that layout gave
+SIGNOFF PASS with nothing open. It read the layout ``build/txp/final.gds`` with the SHA-256 sum
+29335aa73fed5b13692c04b566492ed3794df463d13a07814b76f07c60c6dde6. Releases 1.0 to 2.0 stay signed off by their own runs and rebuild at their own commits (README,
+releases table). Release 2.1 is deferred.
+
+Release 2.0.1
+-------------
+
+What changed
+~~~~~~~~~~~~
+
+- A queue's descriptors reach its three head slots in queue order. A read takes the next slot when it is granted,
+  and a descriptor goes straight to the next slot whenever the descriptor SRAM holds none of the queue's unread
+  descriptors, also while reads are in flight (Santol-TXP plan, section Memories). In release 2.0 such a
+  descriptor went to the SRAM, and a short frame forwarded from the write stage could pass its last word through
+  the egress mux before its descriptor arrived. Ring-out then sent the frame without ``rout_end`` and repeated
+  the staging buffer's words, and the next frame was lost. Legal traffic with 2- or 3-word queued frames
+  behind a drained backlog was enough.
+- The bench's short run ends with backlog phases that fail on release 2.0's RTL and pass on this release's, and
+  ``make prove-desc-queue`` proves the descriptor queue's read requests and slots.
+- The layout is new: every stage ran again on the new netlist, with the same flow as release 2.0.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 2.0 from run route 15, release 2.0.1 from run route 16 (sign-off, own checks and ``make timing-figures``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.0.1
+   * - ring_clk register arrival at ss: min, mean, max, skew
+     - 3.113, 3.312, 3.557, 0.444 ns
+     - 3.083, 3.320, 3.557, 0.474 ns
+   * - the same at ff
+     - 1.126, 1.217, 1.320, 0.194 ns
+     - 1.124, 1.217, 1.346, 0.222 ns
+   * - apb_clk register arrival at ss: min, mean, max, skew
+     - 1.523, 1.640, 1.687, 0.163 ns
+     - 1.501, 1.588, 1.694, 0.193 ns
+   * - clock power on the workload run (sign-off, tt)
+     - 19.988 mW
+     - 19.599 mW
+   * - power on the workload run, tt (an estimate)
+     - 156.84 mW
+     - 156.33 mW
+   * - setup, func, edge-triggered endpoints
+     - +0.707 ns
+     - +1.250 ns
+   * - setup, shift
+     - +5.989 ns
+     - +6.512 ns
+   * - SRAM read latches, largest time borrowed at ss, tt, ff
+     - 2.241, 1.627, 1.344 ns
+     - 2.281, 1.601, 1.318 ns
+   * - SRAM read latch margin at slow, typical, fast
+     - 0.352, 0.280, 0.182 ns
+     - 0.473, 0.321, 0.208 ns
+   * - hold, func and shift
+     - +0.090 ns
+     - +0.051 ns
+   * - wire length
+     - 4,279,304 um
+     - 4,284,163 um
+   * - cell area, logic cells (sign-off)
+     - 539,830 um2, 37,094
+     - 541,624 um2, 37,124
+   * - spare cells
+     - 1,100 in 50 islands
+     - 1,188 in 54 islands
+   * - antenna diodes
+     - 7,524
+     - 7,214
+   * - stage times, s: global placement, placement, tree, route, ECO, finish
+     - 1,602, 307, 359, 4,561, 3,114, 122
+     - 1,184, 190, 260, 2,348, about 2,800 (four attempts), 82
+
+The spare islands follow the placement, so their names and places differ from release 2.0's, and the spare list
+with the views gives them.
 
 Release 2.0
 -----------
@@ -284,7 +359,7 @@ figure of the record equal to route 11's, and every own check passed.
 Contents
 --------
 
-At the head, ``make views`` (which runs ``make finish`` first) rebuilds release 2.0's views into
+At the head, ``make views`` (which runs ``make finish`` first) rebuilds release 2.0.1's views into
 ``build/txp/views/``. No view is committed, since the flow rebuilds each one from the committed files. Releases 1.1
 and 1.2 had the same set of views less the spare list, built at their own commits:
 
@@ -322,7 +397,9 @@ and 1.2 had the same set of views less the spare list, built at their own commit
 The views are then read back in a fresh session each (flow/views_abstract.tcl, flow/views_timing.tcl,
 flow/views_ihp.tcl), and the target fails on any that does not read back. Release 2.0's abstract, from its MACRO
 line to its obstructions (pins and outline), is byte for byte the one that run eco 2 built for release 1.2 (a
-comparison of the two files, made once after run route 15; make does not repeat it). How to place, connect and time
+comparison of the two files, made once after run route 15; make does not repeat it). Release 2.0.1's abstract was
+not compared with release 2.0's, since release 2.0's build was not at hand; its pins, outline and layers pass the
+layout targets check. How to place, connect and time
 the block is in the Santol-TXP integration notes.
 
 Rebuilding
@@ -330,13 +407,14 @@ Rebuilding
 
 .. code-block:: text
 
-    make views          # release 2.0: the layout from synthesis to GDS, then every view and its read-back
+    make views          # release 2.0.1: the layout from synthesis to GDS, then every view and its read-back
     make signoff        # the same, then sign-off of the layout and of the IHP netlist, and the own checks
     make clock-latency  # insertion delay and skew at ss, tt and ff, held to 3.50 ns mean and 0.50 ns skew
     make timing-figures # worst edge-triggered setup per mode and largest latch borrow per corner
 
 The stages up to placement run at 8 threads and the later ones, the ECO's among them, at a fixed 6. Release 1.1
-rebuilds with ``make views`` at commit c04becf and release 1.2 with ``make eco1-views`` at commit 6130ceb.
+rebuilds with ``make views`` at commit c04becf, release 1.2 with ``make eco1-views`` at commit 6130ceb and release
+2.0 with ``make views`` at commit ada795a.
 
 Known limits
 ------------
@@ -346,11 +424,12 @@ Known limits
 - Density rules are not checked by the sign-off deck, and the block has no metal fill.
 - LVS compares the block with the SRAMs as black boxes.
 - The IHP reference has no layout.
-- The ring_clk insertion delay at ss (mean) is 3.31 ns in release 2.0, against 4.57 ns in release 1.1 and 4.59 ns in
+- The ring_clk insertion delay at ss (mean) is 3.32 ns in release 2.0.1 and 3.31 ns in release 2.0, against 4.57 ns in release 1.1 and 4.59 ns in
   release 1.2; the chip tree must match the release that it places (integration notes, Clocks).
 - Release 1.2 leaves six antenna diodes of removed nets in place with no connection (runs/eco_first.rst); release
   2.0 has none.
-- No metal-only ECO has been made with release 2.0's spare cells yet.
+- No metal-only ECO has been made with the spare cells yet. Release 2.1's ECO was written for release 2.0's
+  database and has not routed clean; it is deferred.
 - A CONTROL write cut by an APB reset is tested by the patched bench's ``reset_apb`` run from commit 99639f9 on
   (Santol-TXP verification, Release 1.2 bench), on the patched RTL and on this release's netlist (gatesim). The
   full sign-off runs of release 1.2 named above ran the bench before that commit; run route 15's sign-off ran it on

@@ -432,6 +432,18 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - -
      - -
      - hold_buffers.rst
+   * - route 16
+     - cbc3c94 (stages), 0a3bc44 (sign-off)
+     - ``make signoff`` in a clean clone, twice: the first failed the record only (excepted endpoints 6,884 against
+       6,930), then the record was written again and the second gave SIGNOFF PASS; every own check passing (ring_clk
+       skew 0.474 ns and mean 3.320 ns at ss, clock power 19.599 mW)
+     - met (read latches at 0.000; edge-triggered +1.250)
+     - 0
+     - +0.051
+     - 0
+     - 0 (KLayout deck)
+     - 47.3% (layout targets check)
+     - route_sixteenth.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven
