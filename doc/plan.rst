@@ -124,9 +124,9 @@ unread descriptors, also with reads in flight. This matters because a frame forw
 its last word through the egress mux one cycle after that word's write, so its descriptor cannot wait for a read.
 A descriptor goes to D only behind another one there or when all three slots are taken. With all three taken, its
 frame's last word leaves at least 6 cycles after the pop that frees a slot, since two frames of at least two words
-lie between them. Behind another descriptor in D, its read is granted at most two cycles after the one ahead, whose
-frame's last word must leave first. Either way the frames ahead cover the 5-cycle read and the one cycle that a
-read can wait while the other queue's read goes first.
+lie between them. Behind another descriptor in D, its read is also granted only at the pop that frees a slot, since
+a queue with descriptors in D keeps all three slots taken. Either way the frames ahead cover the 5-cycle read. The
+two queues never ask for a read in the same cycle.
 
 The staging buffer has five entries, one for each cycle of the read loop: the registered read request, the two
 cycles of the SRAM wrapper, and the crossing to the egress. A word enters it either from the write stage or from the
