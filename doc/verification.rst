@@ -63,7 +63,7 @@ Ring-out and drop are checked as follows:
   eligible. Eligibility and the secondary occupancy live inside the block, so the model uses bounds that hold
   whatever the internal state: a queue frame is eligible at the latest in its cycle 9 (in its cycle 4 when it enters
   an empty queue), an add group 4 cycles after the word that completes two staged words or the end word, the grant
-  uses state as after the edge two before the boundary, and the occupancy is bounded over the four cycles up to that
+  uses state as after the edge two before the boundary, and the occupancy is bounded over the one cycle up to that
   edge. A source inside those bounds is counted as possibly eligible, and a
   boundary whose band is uncertain accepts the order of either band.
 - Idle ring-out: an idle cycle between frames fails when a source is surely eligible and no committed bypass frame
@@ -567,9 +567,7 @@ Known weaknesses
 - Which transit frames took the bypass is not visible at the ports. The model times only frames that must take it,
   and checks bypass_frames between the sure and the possible count.
 - A band is checked only where the occupancy margins leave it certain, so a boundary within a few words of a
-  threshold accepts either band. The model takes the occupancy anywhere in the four cycles before the decision state,
-  where the interface note gives the value after the previous edge, so an arbiter that used a value up to three
-  cycles older would still pass. The model is held by the lock.
+  threshold accepts either band.
 - full_primary and full_secondary cannot count with legal traffic (the interface note says so). The arbiter run
   drives the L5 case at the edge and requires full_secondary to stay 0.
 - A queued frame closed while its first word may be leaving is accepted removed or ended on the filler, as the
