@@ -444,6 +444,17 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (KLayout deck)
      - 47.3% (layout targets check)
      - route_sixteenth.rst
+   * - model 1
+     - 6ce4709 (route 16's layout)
+     - ``make signoff`` and the release run in route 16's clone after the bench model's one-cycle occupancy
+       window: SIGNOFF PASS both, nothing open; no stage ran again
+     - met (as route 16)
+     - 0
+     - +0.051
+     - -
+     - 0 (KLayout deck)
+     - as route 16
+     - model_first.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven

@@ -29,8 +29,13 @@ IHP netlist runs passed and every own check passed, the ring_clk insertion delay
 (at most 3.50), skew 0.474 ns (at most 0.50). The release run on the same layout (`signoff run signoff/txp.toml
 --release`) gave `SIGNOFF PASS` with nothing open; the GDS has the SHA-256 sum
 29335aa73fed5b13692c04b566492ed3794df463d13a07814b76f07c60c6dde6. runs/signoff.csv holds run route 16's record.
-No make run has gone through every stage at 0a3bc44 alone. Figures in this file are from run route 16 unless a run
-is named.
+No make run has gone through every stage at 0a3bc44 alone.
+
+The head (the bench model's occupancy window of one cycle, commit 6ce4709, and documents) was judged by run model 1
+(runs/model_first.rst) on run route 16's layout, since no stage input changed: `make signoff` gave `SIGNOFF PASS`
+on txp (30 checks, the lock among them; bench 16 of 16, gatesim 24 of 24, coverage and mutants as route 16), the
+IHP netlist runs and every own check passed, and the release run gave `SIGNOFF PASS` with nothing open and the same
+GDS. Figures in this file are from run route 16 unless a run is named.
 
 | release | commit | rebuilds its database and views | signed off by |
 |---|---|---|---|
@@ -91,8 +96,8 @@ apart, since they borrow time and sign-off reads their slack as 0.000 ns.
 | sky130 and IHP traces on the throughput run | identical | 9,611 cycles compared, 0 differ | 0 differ |
 
 Testbench: release 1.2's bench with the backlog phases added to its short run (doc/verification.rst, Backlog
-phases). The reference model is held by the lock; the bench file is not. In run route 16's sign-off every bench
-run passed on the RTL and on the synthesized and final netlists (gatesim, four start states); mutants 30 of 30 and
+phases), with the reference model's occupancy window of one cycle. The reference model is held by the lock; the
+bench file is not. In run model 1's sign-off every bench run passed on the RTL and on the synthesized and final netlists (gatesim, four start states); mutants 30 of 30 and
 17 of 20 in control logic, whose three survivors are release 2.0's; coverage 797 of 799 lines and 249 of 251
 branches. The two lines not covered are the turn between the queues' descriptor reads, which
 `make prove-desc-queue` proves unreachable under its stated assumptions. RTL of release 2.0.1: commit cbc3c94
@@ -143,8 +148,6 @@ Open:
   has not given a clean routed layout
 - no make run has gone through every stage of release 2.0.1 at one commit: run route 16's stages ran at cbc3c94 and
   its sign-off at 0a3bc44, which changes no stage input
-- the model accepts an arbiter occupancy up to four cycles old, looser than the interface note; the model is held
-  by the lock (doc/verification.rst, Known weaknesses)
 - the proof's first assumption, one queue popping a cycle, rests on the egress select being one-hot, which was read
   in the RTL and not proved
 - hold at ff fell from +0.090 ns (release 2.0) to +0.051 ns; why was not analysed
