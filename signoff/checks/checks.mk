@@ -23,12 +23,12 @@ CLOCK_LATENCY_SPEF_FF ?= $(FLOW_BUILD)/views/txp_ff_n40C_1v95.spef
 export CHECKS_BUILD
 
 .PHONY: own-checks check-xprop check-traces check-sram-latch check-scan-shift check-layout-targets outline \
-	power-sources final-netlist clock-latency check-antenna-diodes
+	power-sources final-netlist clock-latency check-antenna-diodes check-antenna-gds
 
 # Every own check on the final layout. Each runs even when another fails, and the target then fails.
 own-checks:
 	$(MAKE) -k check-xprop check-traces check-sram-latch check-scan-shift check-layout-targets ihp-timing clock-latency \
-		check-antenna-diodes prove-desc-queue
+		check-antenna-diodes check-antenna-gds prove-desc-queue
 
 # No control output unknown after reset, on the RTL and on a netlist
 check-xprop: $(XPROP_NETLIST)
@@ -67,6 +67,16 @@ check-layout-targets: $(FINAL_DB) $(SCAN_CHAINS)
 check-antenna-diodes: $(FINAL_DB)
 	DIODES_DB=$(FINAL_DB) timeout 1800 openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) \
 		signoff/checks/antenna_diodes.tcl
+
+# Partial antenna ratios on the final GDS, with the metal and gates inside the SRAMs and cells, against the
+# technology LEF's rules. Sign-off's antenna check reads the database, which knows a cell or an SRAM only by the
+# antenna areas of its LEF.
+FINAL_GDS ?= $(FLOW_BUILD)/final.gds
+KIT_TECH_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+check-antenna-gds: $(FINAL_GDS)
+	mkdir -p $(CHECKS_BUILD)/antenna_gds
+	timeout 3600 $(PYTHON_EXE) signoff/checks/antenna_gds.py $(FINAL_GDS) txp $(KIT_TECH_LEF) \
+		$(CHECKS_BUILD)/antenna_gds/antenna_gds.rpt --threads $(CHECKS_THREADS)
 
 # The die that gives the target utilization for the routed cell area, to freeze the outline with
 outline: $(FINAL_DB)
