@@ -105,6 +105,32 @@ foreach sram $srams {
     spill $out/$sram.lef "# $stamp\n$text"
 }
 
+# CELL LEF COPY
+# The kit's LEF gives the diode cell's DIODE pin an ANTENNAGATEAREA as large as its diffusion, though the cell
+# draws no gate. Counted as gate area, each diode lowered a net's ratio as well as raising its limit, and
+# check_antennas passed nets whose metal over their real gates breaks the rule. The copy drops the gate area
+# of every antenna cell's pin and keeps the diffusion area.
+set text [slurp $cells_ref/lef/sky130_fd_sc_hd.lef]
+set lines {}
+set macro ""
+set antenna_cell 0
+set dropped {}
+foreach line [split $text \n] {
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} { set antenna_cell 0 }
+    if {[regexp {^\s*CLASS\s+CORE\s+ANTENNACELL\s*;} $line]} { set antenna_cell 1 }
+    if {$antenna_cell && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+        lappend dropped $macro
+        continue
+    }
+    lappend lines $line
+}
+set antenna_cells [regexp -all -line {^\s*CLASS\s+CORE\s+ANTENNACELL\s*;} $text]
+if {$antenna_cells == 0 || [llength $dropped] != $antenna_cells} {
+    fail "sky130_fd_sc_hd.lef: [llength $dropped] gate areas dropped for $antenna_cells antenna cells"
+}
+if {"sky130_fd_sc_hd__diode_2" ni $dropped} { fail "sky130_fd_sc_hd.lef: no gate area dropped on the diode" }
+spill $out/sky130_fd_sc_hd.lef "# $stamp\n[join $lines \n]"
+
 # SRAM LIBERTY COPIES
 # The 0.04 ns max_transition on address and mask pins stops repair_design at ss. The SDC sets the real limit.
 foreach sram $srams {
@@ -133,7 +159,7 @@ spill $out/tracks.tcl $text
 # KIT SETTINGS
 set text "# $stamp\n"
 append text "set kit_tech_lef $cells_ref/techlef/sky130_fd_sc_hd__nom.tlef\n"
-append text "set kit_cell_lef $cells_ref/lef/sky130_fd_sc_hd.lef\n"
+append text "set kit_cell_lef [file normalize $out/sky130_fd_sc_hd.lef]\n"
 set lefs {}
 set libs {}
 foreach sram $srams {
@@ -162,7 +188,7 @@ append text "set supply_layers {met4 met5}\n"
 append text "set pin_layers {met2 met3}\n"
 spill $out/kit.tcl $text
 
-set lefs [list $cells_ref/techlef/sky130_fd_sc_hd__nom.tlef $cells_ref/lef/sky130_fd_sc_hd.lef]
+set lefs [list $cells_ref/techlef/sky130_fd_sc_hd__nom.tlef [file normalize $out/sky130_fd_sc_hd.lef]]
 foreach sram $srams {
     lappend lefs [file normalize $out/$sram.lef]
 }
