@@ -177,6 +177,10 @@ set violations [route_violations]
 puts "route: $violations detailed routing violations, $antenna_nets antenna nets after $round repair rounds"
 
 # FILL
+# The antenna repair places its diodes without the tie cells' padding, and a diode beside a spare island's tie
+# cell would stop the placement check. The padding guards npc.2 beside logic cells, which the DRC judges on the
+# layout, so the check leaves it out, as in the ECO stage.
+set_placement_padding -masters [lindex $kit_tie 0] -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 connect_supplies
