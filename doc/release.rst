@@ -1,13 +1,73 @@
 Santol-TXP releases
 ===================
 
-Release 2.0.1 is release 2.0 rebuilt from the source with one RTL mend in the descriptor queue. Its ports, pins,
-outline, register map and ID (0x54585002) are release 2.0's. Run route 16 (runs/route_sixteenth.rst) laid it out
-in a clean clone, and its second ``make signoff`` there gave SIGNOFF PASS with signoff/txp.toml, with every own
-check passing. The release run of the sign-off (``signoff run signoff/txp.toml --release``) on that layout gave
+Release 2.0.2 is release 2.0.1 laid out again with the antenna repair judged on the cells' real gate areas. Its
+RTL, netlist, ports, pins, outline, register map and ID (0x54585002) are release 2.0.1's. Run route 17
+(runs/route_seventeenth.rst) laid it out, and ``make signoff`` gave SIGNOFF PASS with signoff/txp.toml, with every
+own check passing. The release run of the sign-off (``signoff run signoff/txp.toml --release``) on that layout gave
 SIGNOFF PASS with nothing open. It read the layout ``build/txp/final.gds`` with the SHA-256 sum
-29335aa73fed5b13692c04b566492ed3794df463d13a07814b76f07c60c6dde6. Releases 1.0 to 2.0 stay signed off by their own runs and rebuild at their own commits (README,
-releases table). Release 2.1 is deferred.
+37a54ca223a23ec094ae492087a4b73375160ae7ef1d7bce67a406d81078d7e3. Releases 1.0 to 2.0.1 stay signed off by their
+own runs and rebuild at their own commits (README, releases table); release 2.0.1 rebuilt at commit 9241afb breaks
+the antenna ratio on 86 nets measured on its GDS. Release 2.1 is deferred.
+
+Release 2.0.2
+-------------
+
+What changed
+~~~~~~~~~~~~
+
+- The flow reads a run-time copy of the kit's cell LEF in which the diode cell's pin has no ``ANTENNAGATEAREA``
+  (flow/kit.tcl). The kit's LEF gives it 0.4347 um2, though the cell draws no gate, so the antenna check and repair
+  counted every diode as gate area, and release 2.0.1 kept nets whose metal over their real gates breaks the
+  technology LEF's partial ratio. The SRAM LEF copies give every input pin 0.06 um2, as in release 2.0.1.
+- ``make check-antenna-gds`` measures the partial ratios on the final GDS, layer by layer, with the metal and gates
+  inside the SRAMs and cells, and is among the own checks.
+- The route stage releases the tie cells' padding before its fill, as the ECO stage does, since the repair's
+  diodes may land beside a spare island's tie cell.
+- The layout is new: every stage ran again, from synthesis, on the same netlist.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 2.0.1 from run route 16 (its antenna figure from its rebuild at 9241afb), release 2.0.2 from run route 17
+(sign-off, own checks and ``make timing-figures``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0.1
+     - release 2.0.2
+   * - antenna: nets over the ratio measured on the GDS
+     - 86 (worst 5800 against 2948 on met3)
+     - 0
+   * - antenna diodes, jumpers, antenna buffers
+     - 7,214 diodes
+     - 10,175 diodes, 1,613 jumpers, 2 buffers
+   * - ring_clk register arrival at ss: min, mean, max, skew
+     - 3.083, 3.320, 3.557, 0.474 ns
+     - 3.145, 3.331, 3.575, 0.431 ns
+   * - clock power on the workload run (sign-off, tt)
+     - 19.599 mW
+     - 19.623 mW
+   * - power on the workload run, tt (an estimate)
+     - 156.33 mW
+     - 156.45 mW
+   * - setup, func, edge-triggered endpoints; shift
+     - +1.250 ns; +6.512 ns
+     - +1.355 ns; +6.515 ns
+   * - SRAM read latches, largest time borrowed at ss, tt, ff
+     - 2.281, 1.601, 1.318 ns
+     - 2.302, 1.625, 1.325 ns
+   * - hold, func and shift
+     - +0.051 ns
+     - +0.053 ns
+   * - wire length
+     - 4,284,163 um
+     - 4,286,002 um
+   * - cell area (sign-off)
+     - 541,624 um2
+     - 549,029 um2
 
 Release 2.0.1
 -------------

@@ -542,6 +542,15 @@ fail once on a damaged input, named in the table.
      - every antenna diode's pin on a net that holds a driver or another pin
      - not in route 3; release 1.1 of run eco 2: PASS, 6,383 diodes
      - release 1.2's layout of run eco 2: FAIL, 6 of 6,512 diodes with no net
+   * - antenna ratios on the GDS (antenna_gds.py, ``make check-antenna-gds``, release 2.0.2)
+     - the final GDS read layer by layer as it is etched: after each of li1 and met1 to met5, every net that this
+       metal and those below it join is judged by the side area of this metal (merged perimeter times the
+       technology LEF's thickness) over the gate area on the net (poly over diff, in cells and SRAMs alike),
+       against the LEF's ratio at the diffusion that the same metals join; the cut above each metal by its area.
+       Drivers and diodes count only from the metal that joins them
+     - not in route 3
+     - release 2.0.1's layout rebuilt at commit 9241afb: FAIL, 86 nets (57 on met3, 28 on met4, 1 on met2; worst
+       net7117, 5800 against 2948 on met3); a drawn 2,000 um met1 wire on one gate: FAIL, 22222 against 400
    * - spare flops in the chain checks (scan shift, layout targets; release 2.0)
      - each spare_* flop off every chain with SCE, SCD and D tied low, RESET_B tied high and CLK tied; any other
        state fails
@@ -559,7 +568,9 @@ margin at 0.164 ns (fast) and utilization at 46.9% (runs/route_eleventh.rst). In
 1.1 rebuilt from a clean clone with the same figures, and ``make eco1-checks`` passed each of them on release 1.2's
 ECO'd layout, with the patched RTL and bench where a check runs the RTL or the bench: SRAM latch margin 0.164 ns
 (fast), utilization 47.0%, chains of 994 to 997 flops, 1,253 shift cycles, 9,611 trace cycles with none different
-(runs/eco_first.rst).
+(runs/eco_first.rst). On run route 17's layout (release 2.0.2) every own check passed inside its ``make signoff``,
+``make check-antenna-gds`` with 0 violations, the SRAM latch margin at 0.206 ns (fast) and utilization at 47.4%
+(runs/route_seventeenth.rst).
 
 Known weaknesses
 ----------------
@@ -601,3 +612,6 @@ Known weaknesses
   push that went to the SRAM while a read was in flight, and the other pops.
 - That both bits of one CONTROL write apply at the same edge is checked only through the cut-write run, which sees
   old or new values and never a mix.
+- ``make check-antenna-gds`` judges the partial ratios that the technology LEF states and no cumulative ratio,
+  which the LEF does not give. Its side area is the perimeter of the merged metal times the LEF's thickness, and
+  every overlap of poly on diff counts as gate, inside the SRAMs too. The foundry's own antenna deck was not run.

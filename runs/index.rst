@@ -455,6 +455,18 @@ otherwise; hold at ff_n40C_1v95. A dash means the stage does not give the figure
      - 0 (KLayout deck)
      - as route 16
      - model_first.rst
+   * - route 17
+     - 4663287 (stages), d9f7c0d (sign-off)
+     - every stage from synthesis with the diode's true gate area, ``make signoff`` and the release run: SIGNOFF
+       PASS both, every own check passing, 0 antenna violations on the GDS (release 2.0.1's rebuilt layout: 86
+       nets); ring_clk skew 0.431 ns and mean 3.331 ns at ss, clock power 19.623 mW
+     - met (read latches at 0.000; edge-triggered +1.355)
+     - 0
+     - +0.053
+     - 0
+     - 0 (KLayout deck)
+     - 47.4% (layout targets check)
+     - route_seventeenth.rst
    * - CI flow
      - 9accafa
      - global placement, not timing-driven
